@@ -1,0 +1,263 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst    Ports, protocols and registers of gbr
+.. ---------------------------------------------------------------------------
+
+=====================================
+Toowoomba-GBR interface specification
+=====================================
+
+1 Overview
+==========
+
+``gbr`` takes a one-bit-per-pixel source raster of 1,024 pixels a row on a
+64-bit AXI4-Stream and sends 8-bit doses, ``LANES`` to a beat, on a valid link
+with a stop. A register port on its own clock configures and starts each strip.
+All stream and dose signals are synchronous to ``clk``, and all register-port
+signals to ``cfg_clk``. The arithmetic that turns rows into doses is given in
+the design specification, section 3.
+
+Every input goes straight to a flip-flop, and every output comes straight from
+one.
+
+2 Ports
+=======
+
+The ports are listed below for ``LANES`` = 6.
+
+=================  ===  =====  ========  =====  ==============================================
+Port               Dir  Width  Clock     Edge   Function
+=================  ===  =====  ========  =====  ==============================================
+``clk``            in   1      --        south  Core clock, 137.5 MHz
+``rst_n``          in   1      --        south  Core reset, active low
+``cfg_clk``        in   1      --        south  Register-port clock, 50 MHz, asynchronous to ``clk``
+``cfg_rst_n``      in   1      --        south  Register-port reset, active low
+``s_axis_tdata``   in   64     clk       west   Source pixels, pixel 64k+b of a row in bit b of beat k
+``s_axis_tvalid``  in   1      clk       west   Beat valid
+``s_axis_tlast``   in   1      clk       west   Last beat (k = 15) of a row
+``s_axis_tuser``   in   1      clk       west   First beat of a strip (row 0, k = 0)
+``s_axis_tready``  out  1      clk       west   Beat accepted when high with ``s_axis_tvalid``
+``m_dose_data``    out  48     clk       east   Doses, lane n in bits 8n+7 to 8n
+``m_dose_valid``   out  1      clk       east   One beat of doses in this cycle
+``m_dose_stop``    in   1      clk       east   Stop request from the modulator FIFO
+``cfg_req``        in   1      cfg_clk   south  Access request, four-phase
+``cfg_write``      in   1      cfg_clk   south  Write when high, read when low
+``cfg_addr``       in   6      cfg_clk   south  Word address
+``cfg_wdata``      in   32     cfg_clk   south  Write data
+``cfg_ack``        out  1      cfg_clk   south  Access done, four-phase
+``cfg_rdata``      out  32     cfg_clk   south  Read data, valid while ``cfg_ack`` is high
+``test_mode``      in   1      --        south  Scan test mode, low in functional use
+``scan_en``        in   1      --        south  Scan shift enable, low in functional use
+``scan_in``        in   9      --        south  Chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``cfg_clk``
+``scan_out``       out  9      --        south  Chain outputs
+=================  ===  =====  ========  =====  ==============================================
+
+3 Source stream
+===============
+
+3.1 Beats and rows
+------------------
+
+A source row is 1,024 pixels sent as 16 beats. Beat k of a row carries pixels
+64k to 64k+63, pixel 64k+b in ``s_axis_tdata`` bit b. A one is an exposed
+pixel. ``s_axis_tlast`` is expected on beat 15 of every row and
+``s_axis_tuser`` on beat 0 of row 0 of a strip. A beat is transferred in a
+cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The
+source may hold ``s_axis_tvalid`` low for any number of cycles between beats.
+
+The block counts beats itself. When ``s_axis_tlast`` is high on a beat that is
+not beat 15, or low on beat 15, the beat is still taken as counted and
+``STATUS.FRAMING`` is set.
+
+3.2 Which beats are written
+---------------------------
+
+Each accepted beat is either written into the band buffer or discarded. The
+rules are given in the table below, by the state of the block.
+
+===============================================  ============================  ===================================
+State                                            Beat without ``tuser``        Beat with ``tuser``
+===============================================  ============================  ===================================
+No strip running                                 discarded                     held until a start is accepted
+Strip running, its row 0 not yet begun           discarded                     begins row 0
+Strip running, row n < ``SRC_ROWS`` expected     written when n < low mark+64  held until the strip finishes
+Strip running, ``SRC_ROWS`` rows received        discarded                     held until the strip finishes
+===============================================  ============================  ===================================
+
+A strip's row 0 is therefore always the row that begins with
+``s_axis_tuser``. Rows left over from an earlier strip, or rows that follow a
+core reset in mid-strip, are discarded until the next ``tuser`` beat. A row
+that the band buffer has no room for waits at the input, with
+``s_axis_tready`` low, until the generator releases the rows of the current
+line (section 3.5 of the design specification).
+
+3.3 Input buffer and ready
+--------------------------
+
+The input has a two-entry buffer, and ``s_axis_tready`` is registered. It is
+high whenever the buffer has room for a beat, so a beat that must wait (a
+``tuser`` beat before its start, or a row beyond the band buffer) is taken
+into the buffer and waits there. ``s_axis_tready`` is low from the cycle
+after the buffer fills until the waiting beat is consumed. At most two beats
+of a new strip are therefore accepted before its start.
+
+4 Dose stream
+=============
+
+4.1 Beats
+---------
+
+An output line is 1,024 doses. The doses of a strip are numbered
+d = 1024j + i for output line j and pixel i, and beat b carries doses
+``LANES``·b to ``LANES``·b + ``LANES`` − 1, dose ``LANES``·b + n in lane n.
+Lines are packed without padding, so a beat can hold the end of one line and
+the start of the next. The last beat of a strip is sent as soon as its doses
+are ready, with the unused lanes at 0, and the next strip starts again in
+lane 0. The receiver drops the unused lanes by counting doses (1,024 times
+``LINES`` per strip).
+
+4.2 Valid and stop
+------------------
+
+``m_dose_valid`` is high for exactly one cycle per beat, with the beat's
+doses on ``m_dose_data``. ``m_dose_data`` holds its last beat between beats.
+``m_dose_stop`` is registered once on entry. While the registered stop is
+high, the read pipeline does not advance and no new beat is sent. A beat is
+never lost or repeated by a stop.
+
+At most two beats are sent after the cycle in which ``m_dose_stop`` rises.
+The receiver's FIFO must take every beat that is sent, and allows four.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``:
+
+1. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then
+   raises ``cfg_req``. They must stay stable while ``cfg_req`` is high.
+2. The block performs the access in the ``clk`` domain and raises
+   ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the cycle in which
+   ``cfg_ack`` rises until ``cfg_req`` falls.
+3. The host lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The next access may begin with ``cfg_req``
+   rising in any later cycle.
+
+An access takes about six ``cfg_clk`` cycles from request to acknowledge and
+about six more from request low to acknowledge low. Each access is performed
+exactly once in the ``clk`` domain, except as section 7 states for resets.
+
+5.2 Register map
+----------------
+
+The registers are 32 bits wide at word addresses. Unlisted addresses read 0
+and ignore writes. Writes to read-only registers are ignored.
+
+=======  ============  ====  ============================================================
+Address  Name          Type  Contents
+=======  ============  ====  ============================================================
+0x00     ``ID``        RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x01
+0x01     ``CTRL``      WO    bit 0 ``START``, bit 1 ``CLEAR``; reads 0
+0x02     ``STATUS``    RO    see section 5.3
+0x03     ``PROGRESS``  RO    bits 15:0 output lines finished, bits 31:16 source rows written
+0x04     ``X0``        RW    x of the footprint's left edge at pixel 0 of line 0
+0x05     ``Y0``        RW    y of the footprint's top edge at pixel 0 of line 0
+0x06     ``DXDI``      RW    x step from one output pixel to the next
+0x07     ``DXDJ``      RW    x step from one output line to the next
+0x08     ``DYDI``      RW    y step from one output pixel to the next
+0x09     ``DYDJ``      RW    y step from one output line to the next
+0x0A     ``FOOT``      RW    bits 9:0 footprint width FW, bits 24:16 height FH, in 1/16 pixel
+0x0B     ``LINES``     RW    bits 15:0 output lines in the strip
+0x0C     ``SRC_ROWS``  RW    bits 14:0 source rows in the strip
+0x0D     ``GAIN``      RW    bits 15:0 dose gain
+=======  ============  ====  ============================================================
+
+``X0`` to ``DYDJ`` are signed two's complement numbers with 16 fraction bits,
+in source pixels (x) and source rows (y). The unused bits of ``FOOT``,
+``LINES``, ``SRC_ROWS`` and ``GAIN`` read 0. Every RW register resets to 0.
+
+5.3 Status and control
+----------------------
+
+The bits of ``STATUS`` are listed below.
+
+=====  ==================  =====================================================================
+Bits   Name                Meaning
+=====  ==================  =====================================================================
+0      ``BUSY``            A strip is running: from its accepted start until its last beat is sent
+1      ``DONE``            Sticky: a strip has finished
+2      ``REFUSED``         Sticky: the last start was refused, with the reason in ``ERR_CODE``
+6:4    ``ERR_CODE``        Reason of the last refused start (table below), 0 after an accepted one
+8      ``WRITE_REFUSED``   Sticky: a configuration write came while ``BUSY`` and was not performed
+9      ``FRAMING``         Sticky: ``s_axis_tlast`` disagreed with the beat count
+=====  ==================  =====================================================================
+
+Writing 1 to ``CTRL.CLEAR`` clears ``DONE``, ``REFUSED``, ``ERR_CODE``,
+``WRITE_REFUSED`` and ``FRAMING``. Writing 1 to ``CTRL.START`` checks the
+configuration. If it passes, the strip starts (``BUSY`` rises, ``DONE``,
+``REFUSED`` and ``ERR_CODE`` clear). If not, the strip does not run,
+``REFUSED`` is set and ``ERR_CODE`` gives the first failing check below. A
+write with both bits set clears first and then starts.
+
+====  ===========  ==================================================================================
+Code  Name         Refused when
+====  ===========  ==================================================================================
+1     ``BUSY``     a strip is running
+2     ``SIZE``     FW is 0 or above 512, or FH is 0 or above 256
+3     ``COUNT``    ``LINES`` or ``SRC_ROWS`` is 0
+4     ``XSTEP``    ``DXDI`` is negative or above 32.0 (0x0020_0000)
+5     ``YSTEP``    \|``DYDI``\| is above 2^-6 (0x400), or ``DYDJ`` is negative
+6     ``SPAN``     (((1023·\|``DYDI``\| + ``DYDJ``) >> 12) + FH + 1) is above 1008
+====  ===========  ==================================================================================
+
+Code 6 refuses a warp whose two consecutive lines together touch more than 64
+source rows (design specification, section 3.5). The products and sums of
+code 6 are exact, without wrapping.
+
+6 Outcomes where requests meet
+==============================
+
+The cases in which two requests can meet on one register, memory or beat are
+listed below with their outcome.
+
+==============================================  ==========================================================================================
+Case                                            Outcome
+==============================================  ==========================================================================================
+Writer and reader on the band SRAMs             The writer wins. Its write cycle stalls the read pipeline for that cycle, and a row is read only after all four of its groups are written.
+Configuration write while ``BUSY``              Not performed. ``WRITE_REFUSED`` is set and ``cfg_ack`` is given as usual. The running strip never sees a change.
+``CTRL`` write while ``BUSY``                   ``CLEAR`` is performed. ``START`` is refused with code 1.
+``STATUS`` or ``PROGRESS`` read while changing  Returns the value of one ``clk`` cycle inside the access.
+Start while a strip runs                        Refused with code 1. The host starts the next strip after ``DONE``.
+Stop during a writer hold                       Both stall the read pipeline. The order in which they end is free, and each beat is sent once.
+``tuser`` beat while a strip runs               Held at the input until the strip finishes and the next start is accepted.
+Write and read of one register port access      Impossible: the handshake carries one access at a time.
+==============================================  ==========================================================================================
+
+7 Resets
+========
+
+Both resets are asserted asynchronously and released synchronously inside
+the block, through two flip-flops of their own clock. Each must be held low
+for at least 120 ns, with both clocks running, which covers the release of
+either synchronizer and the hand-over of an access in flight. The table below
+states what each reset does alone.
+
+===============  ===================================================================================================================
+Reset            Effect
+===============  ===================================================================================================================
+``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access in flight is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. ``cfg_ack`` does not rise while the core is in reset.
+``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake.
+===============  ===================================================================================================================
+
+After either reset the first access may start in the first ``cfg_clk`` cycle
+after ``cfg_rst_n`` is high. It is acknowledged once both sides are running.
+
+8 Test ports
+============
+
+In functional use ``test_mode`` and ``scan_en`` are held low and ``scan_in``
+is ignored. ``scan_out`` is low in the RTL and carries the chains after
+stitching. In scan shift both are held high, every root clock gate is forced
+on, the reset synchronizers are bypassed, and the SRAMs are disabled. There
+are eight chains on ``clk`` and one on ``cfg_clk``.

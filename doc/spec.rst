@@ -1,0 +1,446 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst    Toowoomba-GBR design specification
+.. ---------------------------------------------------------------------------
+
+==================================
+Toowoomba-GBR design specification
+==================================
+
+1 Design
+========
+
+Toowoomba-GBR is the area-coverage gray bitmap resampler of one 1,024-pixel
+swath of a laser direct-imaging controller. It keeps the last 64 rows of a
+one-bit source raster in SRAM, integrates the exposed area under each output
+pixel's footprint exactly, and scales the sum to an 8-bit dose. ``LANES``
+doses (6) leave per beat.
+
+The block is one flat macro on IHP SG13G2. The core clock ``clk`` runs at
+137.5 MHz (7.27 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+is closed at the fast corner as well. The register port runs on ``cfg_clk``
+at 50 MHz, asynchronous to ``clk``. Ports, protocols and registers are given
+in the interface specification. This document gives the arithmetic, the
+architecture, the floorplan, the clocks and the resets.
+
+2 Targets
+=========
+
+The targets are listed below. Times are at the slow corner unless stated.
+
+==========================  ==========================================================================
+Target                      Limit
+==========================  ==========================================================================
+Period                      7.27 ns on ``clk``, 20 ns on ``cfg_clk``, 40 ns on both in scan shift
+Uncertainty                 0.22 ns setup, 0.05 ns hold, with 5% OCV derates
+Port budgets outside        3.3 ns ``s_axis_``, 2.9 ns ``m_dose_``, 10 ns ``cfg_`` on ``cfg_clk``
+Clock insertion delay       at most 2.7 ns at the leaf registers
+Throughput                  at least 97% of the rate of section 3.7
+Skid                        at most 4 beats after ``m_dose_stop`` rises
+Idle power                  standard-cell power at most 15% of full load
+Static IR drop              at most 3% per rail
+Layers                      signals on Metal1 to Metal5, supply on Metal5 and TopMetal1
+Outline                     about 1.4 to 1, 54% utilization at the start, frozen at RTL freeze
+==========================  ==========================================================================
+
+3 Function
+==========
+
+3.1 Coordinates
+---------------
+
+Source pixel x (0 to 1,023) of source row r (0 to ``SRC_ROWS`` − 1) is bit
+x mod 64 of beat x div 64 of the r-th row of the strip. Output pixel i (0 to
+1,023) of output line j (0 to ``LINES`` − 1) has a rectangular footprint in
+source space. Its left and top edges are
+
+.. code-block:: text
+
+   X(i, j) = X0 + i * DXDI + j * DXDJ
+   Y(i, j) = Y0 + i * DYDI + j * DYDJ
+
+computed in 32-bit two's complement with 16 fraction bits, wrapping modulo
+2^32. The edges are quantized to 1/16 pixel by an arithmetic shift right by
+12, which rounds toward minus infinity. A footprint is FW sixteenths of a
+pixel wide and FH sixteenths of a row tall.
+
+3.2 Horizontal extent
+---------------------
+
+For output pixel i of line j, in sixteenths of a pixel:
+
+.. code-block:: text
+
+   x0 = clip(X(i, j) >>> 12)          clip(v) = min(max(v, 0), 16384)
+   x1 = clip((X(i, j) >>> 12) + FW)
+
+A pixel with x0 = x1 is empty and adds 0 on every row. Otherwise
+i0 = x0 div 16, f0 = x0 mod 16, i1 = x1 div 16 and f1 = x1 mod 16.
+
+3.3 Coverage of one row
+-----------------------
+
+Let C[k] be the number of ones in words 0 to k − 1 of a source row
+(C[0] = 0) and W[k] word k. The ones left of pixel n are
+P(n) = C[w] + popcount(W[w] & mask(p)), where mask(p) has bits 0 to p − 1 set
+and (w, p) codes position n. The coverage of a non-empty pixel on one row, in
+sixteenths of a pixel, is
+
+.. code-block:: text
+
+   h = 16 * (P(i1) - P(i0 + 1)) + (16 - f0) * bit(i0) + f1 * bit(i1)
+
+where bit(n) is source pixel n and the term f1 · bit(i1) is 0 when f1 = 0.
+P(i0 + 1) is coded as w = i0 div 64, p = (i0 mod 64) + 1, which is
+position 64 of the word below when i0 + 1 falls on a word boundary. P(i1) is
+coded as w = i1 div 64, p = i1 mod 64 when f1 is not 0, and as
+w = (i1 − 1) div 64, p = i1 − 64w (1 to 64) when f1 = 0. So each pixel needs
+at most two words, lo = i0 div 64 and hi (the w of P(i1)), no pixel needs a
+word 16 or C[16], and bit(i1) always lies in word hi. The difference
+P(i1) − P(i0 + 1) is −1 for a footprint inside one pixel, so the
+intermediate values are signed. h lies in 0 to 512.
+
+3.4 Passes, windows and rows
+----------------------------
+
+The doses of a strip are served in beats of ``LANES`` (section 4.1 of the
+interface specification), and each beat in one or more passes. A pass serves
+consecutive lanes of one line in one window of four words. A beat's passes
+are formed in lane order:
+
+1. A pass starts at the first lane not yet served. Its line is that lane's
+   line.
+2. Its window is w = min(12, lo) of its first non-empty lane, or 0 if it has
+   none.
+3. It takes the following lanes in order, as long as each is in the same
+   line and is either empty or has hi at most w + 3.
+
+With ``DXDI`` at most 32 pixels and FW at most 512, six lanes within one line
+always fit one pass, so a beat takes one pass, or two when it holds the end
+of one line and the start of the next. The unused lanes of a strip's last
+beat belong to no pass.
+
+The vertical extent of a pass is taken at its middle lane,
+m = (first + last) div 2 of its lanes, so that one weight per row serves all
+of them:
+
+.. code-block:: text
+
+   y0 = clipy(Y(i_m, j) >>> 12)        clipy(v) = min(max(v, 0), 16 * SRC_ROWS)
+   y1 = clipy((Y(i_m, j) >>> 12) + FH)
+
+The pass touches the rows r = y0 div 16 to (y1 − 1) div 16 when y1 > y0, and
+none otherwise. Row r has the weight
+
+.. code-block:: text
+
+   weight(r) = min(y1, 16r + 16) - max(y0, 16r)        (1 to 16)
+
+and R, the number of rows touched, is at most 17. Rows outside the source
+are never read and count as empty.
+
+The error of the shared extent is bounded by the start check on ``DYDI``
+(interface specification, section 5.3). A lane lies at most
+ceil((``LANES`` − 1) / 2) pixels from its pass's middle lane, so its true top
+edge differs from the shared one by at most 3 · 2^-6 rows (0.047 row) at six
+lanes, and by 4 · 2^-6 rows (1/16 row, one quantum) at eight.
+
+3.5 Band buffer and low mark
+----------------------------
+
+Source row r is kept in slot r mod 64. The low mark of line j is
+
+.. code-block:: text
+
+   low(j) = max(0, min(Y(0, j), Y(1023, j)) >>> 16)
+
+which is at most the first row of every pass of line j, since Y is linear in
+i. The low mark of the current line is latched when the line's first pass is
+issued, and moves to the next line's only after the current line's last read
+has been issued on an advancing edge. The writer writes row n only while a
+strip runs, n < ``SRC_ROWS`` and n < low + 64. The generator reads row r only
+after all four groups of row r are written.
+
+*No overwrite.* A read of row r waiting in the address register has r ≥ low,
+and the writer's next row n = r + 64 would need r < low.
+
+*No deadlock.* The start check (code 6) bounds the rows of two consecutive
+lines: with D = 1023 · \|``DYDI``\| + ``DYDJ`` the spread of Y over lines j and
+j + 1, every pass of these lines lies between y0 = low-line edge and at most
+(D >> 12) + 1 + FH sixteenths below it, which spans at most
+ceil(1008 / 16) + 1 = 64 rows. So every row that lines j and j + 1 read is
+below low(j) + 64, the writer can always write the next row that the
+generator waits for, and the generator releases rows line by line. Since
+``DYDJ`` ≥ 0, low(j + 1) ≥ low(j). The source must send at least the rows
+that the strip reads before the next strip's ``tuser`` beat.
+
+3.6 Dose
+--------
+
+The sum of a pixel is S = Σ h(r) · weight(r) over the rows of its pass, in
+1/256 of a pixel area (at most 2^17). Its dose is
+
+.. code-block:: text
+
+   q = S * GAIN                                   (34 bits)
+   d = q >> 16, rounded half to even on q mod 2^16
+   dose = min(d, 255)
+
+A fully exposed footprint gives S = FW · FH, so a gain of
+floor(255 · 65536 / (FW · FH)) maps it to 254 or 255.
+
+3.7 Throughput
+--------------
+
+A pass takes max(R, 1) cycles, and each group of four source words written
+takes one cycle in which the read pipeline stalls. Over any window of a
+strip in which no stop is asserted and the source is never late, the block
+takes at most
+
+.. code-block:: text
+
+   cycles = Σ max(R_p, 1) over the passes issued + 4 * rows written
+
+plus a constant of the pipeline length (16 cycles). The workload run of the
+testbench measures this ratio inside a strip, away from its start and end,
+and reports ``throughput_pct`` = 100 · formula / measured, which must be at
+least 97.
+
+3.8 Reference model
+-------------------
+
+The reference model (model/) computes every dose of a strip from its
+configuration and source rows by the rules above, with Python integers. It
+also gives each beat's passes and R, and runs the start checks.
+
+4 Architecture
+==============
+
+4.1 Units
+---------
+
+The units are listed below with their modules. Each module stands in its own
+file under rtl/.
+
+=======================  =======================  ==================================================================
+Unit                     Module                   Function
+=======================  =======================  ==================================================================
+Top                      ``gbr``                  Connections, clock gates, reset synchronizers
+Stream input             ``gbr_stream_in``        Two-entry input buffer, registered ``s_axis_tready``
+Band writer              ``gbr_band_writer``      Word popcounts, running counts, group staging, write sequencer
+Band store               ``gbr_band_store``       Six SRAM wrappers, write registers, address mux, read registers
+Footprint generator      ``gbr_footprint_gen``    Warp stepper, pass former, row sequencer, low mark
+Coverage lane            ``gbr_coverage_lane``    Word select, masks, two popcounts, weight multiply, accumulator
+Dose output              ``gbr_dose_out``         Gain multiply, rounding, saturation, output and stop registers
+Stall control            ``gbr_stall_ctrl``       Advance, root clock-gate enables
+Register port            ``gbr_cfg_port``         ``cfg_clk`` side of the request and acknowledge handshake
+Register file            ``gbr_regs``             Configuration, start checks, status
+Wrappers                 ``gbr_clock_gate``,      Kit clock gate, synchronizers, SRAM macros
+                         ``gbr_sync``,
+                         ``gbr_reset_sync``,
+                         ``gbr_sram_256x64``,
+                         ``gbr_sram_256x48``
+=======================  =======================  ==================================================================
+
+4.2 Band store
+--------------
+
+The data banks are four ``RM_IHPSG13_1P_256x64_c2_bm_bist``. Word k of the
+row in slot s is kept in bank k mod 4 at address 4s + k div 4, so any four
+consecutive words lie in four different banks and the lane finds word k in
+bank k mod 4 whatever the window. The count memories are two
+``RM_IHPSG13_1P_256x48_c2_bm_bist``. Group g (0 to 3) holds C[4g] to C[4g + 3]
+in bits 10:0, 21:11, 32:22 and 43:33 of one entry, and bits 47:44 are 0.
+Groups 0 and 2 are kept in the even memory and groups 1 and 3 in the odd
+one, at address 2s + g div 2. Address bit 7 of the count memories is always
+0, because the kit has no smaller 48-bit macro.
+
+A read of window w reads all four banks at slot s and the groups w div 4 and
+w div 4 + 1 of the counts, one from each count memory. For w = 12 the second
+group does not exist and the read returns data that no lane uses.
+
+The writer stages a group of four words with its counts and writes all four
+banks and one count memory in one cycle, so a row takes four write cycles.
+Writes assert ``A_MEN`` and ``A_WEN`` whatever the stall, and never
+``A_REN``, so ``A_DOUT`` keeps the last read (the kit's model changes it only
+on a read or a write-through). A read asserts ``A_MEN`` and ``A_REN`` only in
+an advancing cycle. ``A_DOUT`` therefore holds the last read through any
+stall, and the read registers load it on the next advancing edge.
+
+4.3 Read pipeline
+-----------------
+
+The read pipeline is rigid. Every stage loads on the same advancing edge, and
+a stage without work carries an invalid entry. The stages are listed below.
+
+=====  =======================  ==================================================================
+Stage  Unit                     Registers
+=====  =======================  ==================================================================
+G      generator                address register: slot, window, weight, pass flags, lane edges
+S      band store               SRAM access (the macro's own output latch), sideband register
+R      band store               read registers at the macro pins, 352 bits, and sideband
+L1     lane                     selected and masked words, counts, edge bits
+L2     lane                     popcount partial sums
+L3     lane                     row coverage h
+L4     lane                     h · weight
+L5     lane                     accumulator
+D1     dose output              sums captured at the end of a beat, gain product
+D2     dose output              rounded and saturated doses
+O      dose output              ``m_dose_data``, ``m_dose_valid``
+=====  =======================  ==================================================================
+
+The sideband of each operation carries: valid, row valid (0 for the single
+cycle of a pass with no rows), weight, first and last row of the pass, the
+lanes of the pass, the end of the beat, the lanes that hold doses, the end of
+the strip, and each lane's edges x0 and x1. A lane accumulates only in its
+own pass. At the end of a beat the dose stage takes every lane's
+accumulator, with the unused lanes of the strip's last beat at 0.
+
+4.4 Advance and stall
+---------------------
+
+``m_dose_stop`` is registered once. The writer decides a cycle ahead that it
+will write and registers its hold. The advance of a cycle is the inverse of
+(registered stop or registered hold), so both terms come straight from
+flip-flops. Advance enables the read pipeline only: the generator's issue,
+SRAM reads, the read registers, the lanes and the dose stages. The stream
+input, the writer, its write registers, the register file and the register
+port never wait for it, so a write cycle cannot stall itself.
+
+``m_dose_valid`` is an ungated flip-flop loaded every cycle with (advance and
+a beat ready at D2), so each beat is sent once. After ``m_dose_stop`` rises
+before edge e, the registered stop is high after e, and only the beat loaded
+at e can still be sent: at most one beat follows the edge at which stop is
+sampled, and two after the cycle in which it rises.
+
+4.5 Band writer sequencer
+-------------------------
+
+The writer's sequencer has four states. It waits for a start (``IDLE``),
+discards beats until the strip's ``tuser`` beat (``FIRST``), writes rows
+(``ROWS``), and discards the rows beyond ``SRC_ROWS`` until the strip
+finishes (``DRAIN``). The walk is a cycle of neighbours, left early only when
+a strip finishes before its rows have all arrived.
+
+The state is encoded in Gray code: ``IDLE`` = 00, ``FIRST`` = 01,
+``ROWS`` = 11, ``DRAIN`` = 10. Every hop of the normal walk then flips one
+bit, which gives the fewest state-bit transitions for a machine that mostly
+walks between neighbours ("State Encoding", Logic Synthesis course,
+sections "Counting the bit flips" and "Power follows the clock pins"; and
+"Comparing Binary, Gray, and One-Hot Encoding", section "Gray encoding").
+One-hot would save no decode depth here, since two bits decode in one gate,
+and would add two flip-flops ("Introduction to Digital Systems", section 9.6).
+The four states fill the two bits, so no code is unused and no recovery
+branch is needed ("Write a Finite State Machine in Verilog the Synthesisable
+Way", section "Making the machine safe"). The RTL writes the codes as named
+constants, and synthesis keeps them: its finite-state-machine recoding is
+off and every register is kept.
+
+4.6 Register port crossing
+--------------------------
+
+The ``cfg_clk`` side captures address, direction and write data into holding
+registers without reset when ``cfg_req`` rises, and raises a request level.
+The ``clk`` side synchronizes the level, performs the access from the
+holding registers (which are stable by the protocol, a qualified crossing),
+loads the read data into its own holding register without reset, and raises
+an acknowledge level. The ``cfg_clk`` side synchronizes it and raises
+``cfg_ack`` with the read data, but only while a synchronized copy of the
+core's running status is high. The request and acknowledge levels then fall
+in the same order.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The die is a rectangle about 1.4 times as wide as tall, sized for 54%
+utilization (standard cells and macros over the core). The outline is
+computed from the first synthesis by flow/floorplan.py, and frozen at RTL
+freeze. The planned figures were 630,000 um2 of cells and 514,000 um2 of
+macros, which gives a core of about 1,740 by 1,240 um.
+
+5.2 Macro stack
+---------------
+
+The six SRAMs form a stack at the center of the die, 784 um wide. All their
+signal pins are on one long edge, so the stack pairs them across channels.
+From north to south:
+
+======  ================  ===========  ===========================================
+Order   Object            Orientation  Notes
+======  ================  ===========  ===========================================
+1       bank 0            R0           pins face south
+2       channel A         --           about 90 um, banks 0 and 1
+3       bank 1            MX           pins face north
+4       even counts       R0           back to back with bank 1
+5       channel C         --           about 50 um, count memories
+6       odd counts        MX           pins face north
+7       bank 2            R0           back to back with the odd counts
+8       channel B         --           about 90 um, banks 2 and 3
+9       bank 3            MX           pins face north
+======  ================  ===========  ===========================================
+
+Each channel holds the read registers, write registers and address logic of
+its two memories, at the pins. Channels A and B carry about 280 wires at
+their west ends on Metal3 and Metal5. The stack is about 970 um high.
+
+5.3 Regions
+-----------
+
+The broadcast leaves the channels at both ends. Half of the lanes lie west of
+the stack and half east of it. The stream input and the band writer sit west
+of the stack at the height of channel C, beside the source pins. The dose
+output sits east of it, beside the dose pins. The footprint generator,
+register file, register port, stall control and clock root lie in a strip
+south of the stack, beside the south-edge pins.
+
+5.4 Pins and grid
+-----------------
+
+Source pins are on the west edge, dose pins on the east edge, and the
+register port, clocks, resets and scan on the south edge. Signals use Metal1
+to Metal5. The grid uses Metal1 rails, Metal5 straps across the core and
+over the memories (whose supply pins run on Metal4), and TopMetal1 straps,
+which are the block's supply pins. TopMetal2 is left to the chip.
+
+6 Clocks
+========
+
+Both clocks enter on the south edge. The ``clk`` tree has an early branch to
+the six SRAM clock pins, the stall source registers and the root clock
+gates, and gated subtrees for each region. The insertion delay at the leaf
+registers is at most 2.7 ns.
+
+Each region has one gate near the root. The regions are: stream input,
+writer, write registers, read registers, generator, each lane, dose output
+and register file. A region's gate is enabled by its own valid or busy bits,
+and in the read pipeline by advance as well, so an idle block clocks almost
+nothing. The enables come from leaf flip-flops and are timed against the
+early clock. ``m_dose_valid``, the stop register and the stall control are
+on the ungated tree.
+
+Each crossing between ``clk`` and ``cfg_clk`` is bounded by a maximum delay
+of at most 7.27 ns, without clock latency.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. ``s_axis_tready``, ``m_dose_valid`` and
+``cfg_ack`` stay low while the logic behind them is in reset. The holding
+registers of the register port have no reset. Datapath registers have no
+reset either: their contents are qualified by valid bits that do. The
+minimum length of each reset is 120 ns with both clocks running, which
+covers two ``cfg_clk`` edges of a synchronizer with margin and 16 ``clk``
+cycles. What each reset does alone is given in the interface specification,
+section 7.
+
+8 Test
+======
+
+Scan is full. Eight chains on ``clk`` and one on ``cfg_clk`` never cross
+domains, and none ends on a synchronizer's first stage. In scan shift
+``scan_en`` and ``test_mode`` are held high, the clock gates are forced on
+through their test enables, the reset synchronizers are bypassed by
+``test_mode``, and the SRAMs are disabled by ``scan_en``.
