@@ -209,11 +209,16 @@ Code  Name         Refused when
 4     ``XSTEP``    ``DXDI`` is negative or above 32.0 (0x0020_0000)
 5     ``YSTEP``    \|``DYDI``\| is above 2^-6 (0x400), or ``DYDJ`` is negative
 6     ``SPAN``     (((1023·\|``DYDI``\| + ``DYDJ``) >> 12) + FH + 1) is above 1008
+7     ``RANGE``    ``Y0`` + (``LINES`` − 1)·``DYDJ`` + 1023·max(``DYDI``, 0) is 2^31 or more, or
+                   ``Y0`` + 1023·min(``DYDI``, 0) is below −2^31
 ====  ===========  ==================================================================================
 
 Code 6 refuses a warp whose two consecutive lines together touch more than 64
-source rows (design specification, section 3.5). The products and sums of
-code 6 are exact, without wrapping.
+source rows, and code 7 one whose top edges would wrap (design specification,
+section 3.5). The products and sums of codes 6 and 7 are exact, without
+wrapping. The checks take up to 24 ``clk`` cycles, and the write of
+``CTRL.START`` is acknowledged only after them, so ``STATUS`` read after the
+acknowledge already shows the outcome.
 
 6 Outcomes where requests meet
 ==============================

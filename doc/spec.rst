@@ -96,7 +96,7 @@ coded as w = i1 div 64, p = i1 mod 64 when f1 is not 0, and as
 w = (i1 − 1) div 64, p = i1 − 64w (1 to 64) when f1 = 0. So each pixel needs
 at most two words, lo = i0 div 64 and hi (the w of P(i1)), no pixel needs a
 word 16 or C[16], and bit(i1) always lies in word hi. The difference
-P(i1) − P(i0 + 1) is −1 for a footprint inside one pixel, so the
+P(i1) − P(i0 + 1) is −bit(i0) for a footprint inside one pixel, so the
 intermediate values are signed. h lies in 0 to 512.
 
 3.4 Passes, windows and rows
@@ -160,6 +160,10 @@ has been issued on an advancing edge. The writer writes row n only while a
 strip runs, n < ``SRC_ROWS`` and n < low + 64. The generator reads row r only
 after all four groups of row r are written.
 
+The start check code 7 keeps every top edge of the strip inside the 32-bit
+range, so Y never wraps, the low marks never fall, and the row numbers of a
+strip grow with its lines.
+
 *No overwrite.* A read of row r waiting in the address register has r ≥ low,
 and the writer's next row n = r + 64 would need r < low.
 
@@ -185,8 +189,8 @@ The sum of a pixel is S = Σ h(r) · weight(r) over the rows of its pass, in
    d = q >> 16, rounded half to even on q mod 2^16
    dose = min(d, 255)
 
-A fully exposed footprint gives S = FW · FH, so a gain of
-floor(255 · 65536 / (FW · FH)) maps it to 254 or 255.
+A fully exposed footprint gives S = FW · FH. The host chooses ``GAIN`` for
+the dose that this sum should give.
 
 3.7 Throughput
 --------------
