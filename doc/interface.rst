@@ -139,7 +139,8 @@ An access is a four-phase handshake on ``cfg_clk``:
    raises ``cfg_req``. They must stay stable while ``cfg_req`` is high.
 2. The block performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the cycle in which
-   ``cfg_ack`` rises until ``cfg_req`` falls.
+   ``cfg_ack`` rises until ``cfg_req`` falls. For a write its value has no
+   meaning.
 3. The host lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The next access may begin with ``cfg_req``
    rising in any later cycle.
@@ -194,7 +195,8 @@ Bits   Name                Meaning
 =====  ==================  =====================================================================
 
 Writing 1 to ``CTRL.CLEAR`` clears ``DONE``, ``REFUSED``, ``ERR_CODE``,
-``WRITE_REFUSED`` and ``FRAMING``. Writing 1 to ``CTRL.START`` checks the
+``WRITE_REFUSED`` and ``FRAMING``. An event that sets one of them in the
+cycle of the clear wins, so no event is lost. Writing 1 to ``CTRL.START`` checks the
 configuration. If it passes, the strip starts (``BUSY`` rises, ``DONE``,
 ``REFUSED`` and ``ERR_CODE`` clear). If not, the strip does not run,
 ``REFUSED`` is set and ``ERR_CODE`` gives the first failing check below. A
@@ -251,7 +253,7 @@ states what each reset does alone.
 ===============  ===================================================================================================================
 Reset            Effect
 ===============  ===================================================================================================================
-``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access in flight is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. ``cfg_ack`` does not rise while the core is in reset.
+``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access that the core had not yet performed is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access that the core had performed is complete: it is not repeated, and ``cfg_ack`` may still rise for it within two ``cfg_clk`` edges after ``rst_n`` falls, because the news of the reset crosses a synchronizer. Apart from that window, ``cfg_ack`` does not rise while the core is in reset.
 ``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake.
 ===============  ===================================================================================================================
 

@@ -416,13 +416,16 @@ the six SRAM clock pins, the stall source registers and the root clock
 gates, and gated subtrees for each region. The insertion delay at the leaf
 registers is at most 2.7 ns.
 
-Each region has one gate near the root. The regions are: stream input,
-writer, write registers, read registers, generator, each lane, dose output
+Each region has one gate near the root. The regions are: writer, write
+registers, read registers, generator, each lane, dose output
 and register file. A region's gate is enabled by its own valid or busy bits,
 and in the read pipeline by advance as well, so an idle block clocks almost
 nothing. The enables come from leaf flip-flops and are timed against the
 early clock. ``m_dose_valid``, the stop register and the stall control are
-on the ungated tree.
+on the ungated tree. So is the stream input, because its registers must take
+a beat in the cycle in which it arrives, and a gate enabled by
+``s_axis_tvalid`` would put an input port, 3.3 ns late, on a gate enable. It
+holds about 140 flip-flops.
 
 Each crossing between ``clk`` and ``cfg_clk`` is bounded by a maximum delay
 of at most 7.27 ns, without clock latency.
