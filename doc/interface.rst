@@ -64,9 +64,11 @@ pixel. ``s_axis_tlast`` is expected on beat 15 of every row and
 cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The
 source may hold ``s_axis_tvalid`` low for any number of cycles between beats.
 
-The block counts beats itself. When ``s_axis_tlast`` is high on a beat that is
-not beat 15, or low on beat 15, the beat is still taken as counted and
-``STATUS.FRAMING`` is set.
+The block counts beats itself, from a strip's ``tuser`` beat until the strip
+finishes. When ``s_axis_tlast`` is high on a beat that is not beat 15, or low
+on beat 15, the beat is still taken as counted and ``STATUS.FRAMING`` is set.
+Beats discarded while no strip runs, or before a strip's ``tuser`` beat, are
+not checked.
 
 3.2 Which beats are written
 ---------------------------

@@ -281,7 +281,7 @@ Stage  Unit                     Registers
 =====  =======================  ==================================================================
 G      generator                address register: slot, window, weight, pass flags, lane edges
 S      band store               SRAM access (the macro's own output latch), sideband register
-R      band store               read registers at the macro pins, 352 bits, and sideband
+R      band store               read registers at the macro pins, 344 bits, and sideband
 L1     lane                     selected and masked words, counts, edge bits
 L2     lane                     popcount partial sums
 L3     lane                     row coverage h
