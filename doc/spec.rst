@@ -154,8 +154,8 @@ Source row r is kept in slot r mod 64. The low mark of line j is
    low(j) = max(0, min(Y(0, j), Y(1023, j)) >>> 16)
 
 which is at most the first row of every pass of line j, since Y is linear in
-i. The low mark of the current line is latched when the line's first pass is
-issued, and moves to the next line's only after the current line's last read
+i. The low mark is low(0) from the cycle after the strip's start, before any
+read, and moves to the next line's only after the current line's last read
 has been issued on an advancing edge. The writer writes row n only while a
 strip runs, n < ``SRC_ROWS`` and n < low + 64. The generator reads row r only
 after all four groups of row r are written.
