@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# gbr_shift.sdc    Scan shift mode constraints
+# ----------------------------------------------------------------------------
+
+set ::sdc_mode shift
+source [file join [file dirname [info script]] gbr.sdc]
