@@ -22,7 +22,7 @@ one.
 2 Ports
 =======
 
-The ports are listed below for ``LANES`` = 6.
+The ports are listed below for ``LANES`` = 5, the block's setting.
 
 =================  ===  =====  ========  =====  ==============================================
 Port               Dir  Width  Clock     Edge   Function
@@ -36,7 +36,7 @@ Port               Dir  Width  Clock     Edge   Function
 ``s_axis_tlast``   in   1      clk       west   Last beat (k = 15) of a row
 ``s_axis_tuser``   in   1      clk       west   First beat of a strip (row 0, k = 0)
 ``s_axis_tready``  out  1      clk       west   Beat accepted when high with ``s_axis_tvalid``
-``m_dose_data``    out  48     clk       east   Doses, lane n in bits 8n+7 to 8n
+``m_dose_data``    out  40     clk       east   Doses, lane n in bits 8n+7 to 8n
 ``m_dose_valid``   out  1      clk       east   One beat of doses in this cycle
 ``m_dose_stop``    in   1      clk       east   Stop request from the modulator FIFO
 ``cfg_req``        in   1      cfg_clk   south  Access request, four-phase
@@ -255,7 +255,7 @@ states what each reset does alone.
 ===============  ===================================================================================================================
 Reset            Effect
 ===============  ===================================================================================================================
-``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access that the core had not yet performed is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access that the core had performed is complete: it is not repeated, and ``cfg_ack`` may still rise for it within two ``cfg_clk`` edges after ``rst_n`` falls, because the news of the reset crosses a synchronizer. Apart from that window, ``cfg_ack`` does not rise while the core is in reset.
+``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
 ``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake.
 ===============  ===================================================================================================================
 

@@ -13,7 +13,7 @@ Toowoomba-GBR is the area-coverage gray bitmap resampler of one 1,024-pixel
 swath of a laser direct-imaging controller. It keeps the last 64 rows of a
 one-bit source raster in SRAM, integrates the exposed area under each output
 pixel's footprint exactly, and scales the sum to an 8-bit dose. ``LANES``
-doses (6) leave per beat.
+doses (5) leave per beat.
 
 The block is one flat macro on IHP SG13G2. The core clock ``clk`` runs at
 137.5 MHz (7.27 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
@@ -114,8 +114,8 @@ are formed in lane order:
 3. It takes the following lanes in order, as long as each is in the same
    line and is either empty or has hi at most w + 3.
 
-With ``DXDI`` at most 32 pixels and FW at most 512, six lanes within one line
-always fit one pass, so a beat takes one pass, or two when it holds the end
+With ``DXDI`` at most 32 pixels and FW at most 512, up to six lanes within
+one line always fit one pass, so a beat takes one pass, or two when it holds the end
 of one line and the start of the next. The unused lanes of a strip's last
 beat belong to no pass.
 
@@ -141,7 +141,7 @@ are never read and count as empty.
 The error of the shared extent is bounded by the start check on ``DYDI``
 (interface specification, section 5.3). A lane lies at most
 ceil((``LANES`` − 1) / 2) pixels from its pass's middle lane, so its true top
-edge differs from the shared one by at most 3 · 2^-6 rows (0.047 row) at six
+edge differs from the shared one by at most 2 · 2^-6 rows (0.031 row) at five
 lanes, and by 4 · 2^-6 rows (1/16 row, one quantum) at eight.
 
 3.5 Band buffer and low mark
@@ -351,6 +351,41 @@ an acknowledge level. The ``cfg_clk`` side synchronizes it and raises
 ``cfg_ack`` with the read data, but only while a synchronized copy of the
 core's running status is high. The request and acknowledge levels then fall
 in the same order.
+
+4.7 Size and lane count
+-----------------------
+
+The cells of the first synthesis (RTL of commit ea31420, registers kept,
+buffers and ties left out, ``make synth``) are listed below at six and five
+lanes.
+
+=========================  ==========  ==========  ==========
+Unit                       Plan, 6     6 lanes     5 lanes
+=========================  ==========  ==========  ==========
+Coverage lane, each        2,600       2,179       2,131
+Dose output                6,000       8,238       6,896
+Footprint generator        3,000       8,117       7,440
+Register file              1,200       2,208       2,205
+Band writer                2,000       1,846       1,846
+Band store                 1,500       1,683       1,616
+Stream input               400         586         592
+Register port              300         249         249
+Stall control, top, gates  100         138         179
+Total                      30,100      36,120      31,658
+=========================  ==========  ==========  ==========
+
+Each lane costs about 4,460 cells with its share of the dose output and the
+generator, so five lanes come nearest the planned 31,000 cells, and
+``LANES`` is 5. The generator and the dose output are larger than planned:
+the generator keeps one 32-bit x per lane and the edges of every lane in its
+address register, and each 18 by 16 gain product is built from two 18 by 8
+halves to meet the clock.
+
+With five lanes the block delivers five doses per pass instead of six. At
+identity scale, with footprints that touch two rows, a line takes about
+205.6 passes of two cycles and four write cycles, about 415 cycles against
+347 with six lanes, so the line rate falls by 16%. Four lines of five start
+inside a beat (1,024 = 204 · 5 + 4), so about 0.4% of the passes are extra.
 
 5 Floorplan
 ===========

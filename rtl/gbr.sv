@@ -37,6 +37,7 @@ module gbr #(
 
   logic core_rst_n;
   logic port_rst_n;
+  logic core_released;
 
   gbr_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -50,6 +51,15 @@ module gbr #(
     .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n)
+  );
+
+  // The register port sees a core reset at once through this copy, so that
+  // cfg_ack never rises while the core is in reset.
+  gbr_reset_sync u_core_reset_port_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_released)
   );
 
   // --------------------------------------------------------------------------
@@ -365,6 +375,7 @@ module gbr #(
   gbr_cfg_port u_cfg_port (
     .cfg_clk           (cfg_clk),
     .cfg_rst_n         (port_rst_n),
+    .core_released     (core_released),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

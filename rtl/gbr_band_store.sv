@@ -202,7 +202,7 @@ module gbr_band_store #(
 
   // The write gate ticks with every write_load
   a_write_registers_load : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     write_load |=> (wr_slot == $past(write_slot)) && (wr_group == $past(write_group))
                 && (wr_words == $past(write_words)) && (wr_counts == $past(write_counts))
   );

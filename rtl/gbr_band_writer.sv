@@ -192,7 +192,7 @@ module gbr_band_writer (
 
   // Only FIRST and ROWS write, and both have state bit 0 set
   a_write_needs_gate : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     beat_write |-> gate_enable
   );
 

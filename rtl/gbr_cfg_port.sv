@@ -5,6 +5,7 @@
 module gbr_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        core_released,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [5:0]  cfg_addr,
@@ -27,8 +28,8 @@ module gbr_cfg_port (
   // Bit 2 of the state is the request level itself, so the core side
   // synchronizes one flip-flop and never a decode. LOST follows an answer that
   // a core reset took away: the request falls at once, so the answered access
-  // is not performed again after the reset, and the port waits for the host
-  // to lower cfg_req.
+  // is not performed again after the reset, and cfg_ack stays high until the
+  // host lowers cfg_req.
   localparam logic [2:0] WAIT    = 3'b000;
   localparam logic [2:0] IDLE    = 3'b001;
   localparam logic [2:0] RELEASE = 3'b010;
@@ -44,7 +45,7 @@ module gbr_cfg_port (
   logic        answered;
   logic        answer_rise;
   logic        cfg_ack_q;
-  logic        cfg_ack_d;
+  logic        core_up;
   logic [31:0] rdata_q;
   logic        hold_write_q;
   logic [5:0]  hold_address_q;
@@ -95,7 +96,10 @@ module gbr_cfg_port (
     .q     (running_sync)
   );
 
-  assign answered    = ack_sync & running_sync;
+  // core_released falls at once with rst_n, and running_sync only after it
+  // has crossed, so both are needed for an answer.
+  assign core_up     = running_sync & core_released;
+  assign answered    = ack_sync & core_up;
   assign answer_rise = (state_q == REQUEST) & answered;
 
   // --------------------------------------------------------------------------
@@ -109,7 +113,7 @@ module gbr_cfg_port (
     state_d = state_q;
     case (state_q)
       WAIT: begin
-        if (running_sync && !ack_sync) begin
+        if (core_up && !ack_sync) begin
           state_d = IDLE;
         end
       end
@@ -146,17 +150,13 @@ module gbr_cfg_port (
     endcase
   end
 
-  // Acknowledge rises only from REQUEST and falls as soon as the core stops
-  // running or its level falls
-  assign cfg_ack_d = answered & (answer_rise | cfg_ack_q);
-
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state_q   <= WAIT;
       cfg_ack_q <= 1'b0;
     end else begin
       state_q   <= state_d;
-      cfg_ack_q <= cfg_ack_d;
+      cfg_ack_q <= (state_d == ANSWER) | (state_d == LOST);
     end
   end
 
@@ -185,14 +185,9 @@ module gbr_cfg_port (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_answer_acked : assert property (
-    @(posedge cfg_clk)
-    (state_q == ANSWER) |-> cfg_ack_q
-  );
-
   a_ack_in_handshake : assert property (
-    @(posedge cfg_clk)
-    cfg_ack_q |-> ((state_q == ANSWER) || (state_q == RELEASE))
+    @(posedge cfg_clk) disable iff (!cfg_rst_n)
+    cfg_ack_q == ((state_q == ANSWER) || (state_q == LOST))
   );
 
 endmodule

@@ -37,7 +37,7 @@ module gbr_footprint_gen #(
   localparam bit SPLITS     = LANES > 6;
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   function automatic logic [31:0] multiple(input logic [31:0] value, input int factor);
@@ -678,11 +678,13 @@ module gbr_footprint_gen #(
   // ==========================================================================
 
   read_of_written_row: assert property (
-    @(posedge gclk) advance && read_valid |-> {1'b0, op_row} < rows_written
+    @(posedge gclk) disable iff (!rst_n)
+    advance && read_valid |-> {1'b0, op_row} < rows_written
   );
 
   read_above_low_mark: assert property (
-    @(posedge gclk) read_valid |-> {1'b0, op_row} >= low_mark
+    @(posedge gclk) disable iff (!rst_n)
+    read_valid |-> {1'b0, op_row} >= low_mark
   );
 
 endmodule

@@ -438,7 +438,7 @@ module gbr_regs #(
   // --------------------------------------------------------------------------
 
   a_finish_when_busy : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     strip_finished |-> busy_q
   );
 

@@ -82,7 +82,7 @@ module gbr_stream_in (
 
   // An accepted beat always finds its entry empty
   a_accept_into_empty : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     accept |-> !entry_full[write_pointer]
   );
 
