@@ -2,7 +2,7 @@
 # Makefile    Build of the resampler block
 # ----------------------------------------------------------------------------
 
-LANES      ?= 6
+LANES      ?= 5
 FLOW_BUILD  = build/flow
 RESULTS     = $(FLOW_BUILD)/results
 REPORTS     = $(FLOW_BUILD)/reports

@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass
 
-LANES = 6
+LANES = 5
 PIXELS = 1024
 WORDS = 16
 WORD_MASK = (1 << 64) - 1

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gbr_band_store #(
-  parameter int LANES = 6,
+  parameter int LANES = 5,
   parameter int SB    = gbr_pkg::sideband_width(LANES)
 ) (
   input  logic          clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gbr_dose_out #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                 clk,
   input  logic                 gclk,

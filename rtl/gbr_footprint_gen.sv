@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gbr_footprint_gen #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                                      gclk,
   input  logic                                      rst_n,

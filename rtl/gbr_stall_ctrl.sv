@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gbr_stall_ctrl #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic             stop_q,
   input  logic             hold,

@@ -10,7 +10,7 @@ module gbr_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int LANES        = 6;
+  localparam int LANES        = 5;
   localparam int RECORD_WORDS = 24;
   localparam int CASE_LIMIT   = 96;
   localparam int RESET_NS     = 120;
@@ -23,7 +23,7 @@ module gbr_tb;
   localparam logic [5:0] A_X0       = 6'h04;
   localparam logic [5:0] A_GAIN     = 6'h0D;
 
-  localparam logic [31:0] ID_VALUE  = 32'h4742_0601;
+  localparam logic [31:0] ID_VALUE  = {16'h4742, 4'h0, 4'(LANES), 8'h01};
 
   localparam logic [31:0] BUSY      = 32'h001;
   localparam logic [31:0] DONE      = 32'h002;
@@ -737,8 +737,6 @@ module gbr_tb;
       expect_reg(6'(address), address < 4 ? reset_value(address)
                               : (address < 14 ? shadow[address] : 32'h0),
                  "after unlisted writes");
-    if (int'(ID_VALUE[11:8]) != LANES)
-      fail("lane count");
     $display("regs         read-only, control and unlisted addresses checked");
 
     // Status and progress through a strip
