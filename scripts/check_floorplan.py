@@ -16,6 +16,7 @@ EDGE_OF_INTERFACE = {"s_axis_": "west", "m_dose_": "east"}
 ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FANOUT_LIMIT = 8
+SITE_WIDTH_UM = 0.48
 
 
 def lef_pins(paths):
@@ -166,10 +167,15 @@ def main():
                 short.append(f"{key} {gap:.2f}")
         report.add("macro order, channels", ", ".join(short) or "south to north as planned",
                    "STACK_SPACE_BELOW", not short)
-        centers = {round(um(box(found[0])[0] + box(found[0])[2]) / 2) for *_, found in stack}
+        # The two macro widths differ by a fraction of a site, so centers may
+        # differ by up to one site width.
+        centers = [um(box(found[0])[0] + box(found[0])[2]) / 2 for *_, found in stack]
+        spread = max(centers) - min(centers)
         off_grid = [name for name in macros if components[name][2] % 5 or components[name][3] % 5]
-        report.add("macro alignment", f"centers at x {sorted(centers)} um", "one column, 5 nm grid",
-                   len(centers) == 1 and not off_grid and all(components[m][1] in ("FIXED", "FIRM") for m in macros))
+        report.add("macro alignment", f"centers at x {min(centers):.2f} to {max(centers):.2f} um",
+                   f"one column within {SITE_WIDTH_UM} um, 5 nm grid",
+                   spread <= SITE_WIDTH_UM and not off_grid
+                   and all(components[m][1] in ("FIXED", "FIRM") for m in macros))
 
     # ------------------------------------------------------------------------
     # Keep-outs

@@ -532,6 +532,7 @@ module gbr_tb;
     set_stops(5, 6);
     run_strip("EPHS", 0);
     run_strip("ECLP", 15);
+    run_strip("EWIN", 0);
     report_skid();
   endtask
 

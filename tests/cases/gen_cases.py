@@ -124,6 +124,9 @@ def accepted_cases(rng):
                        src_rows=8))
     add("EOUT", config(x0=ONE, dxdj=-0x90000, lines=2, src_rows=3))
     add("ECLP", config(x0=0x2000, y0=-0x14000, dydi=0x20, lines=9, src_rows=6))
+    # Line 2 starts in lane 3 with its pixels 0 and 1 in words 0 and 1, so the
+    # window must follow lane 3 and not lane 4
+    add("EWIN", config(x0=0x280000, dxdi=0x200000, fw=128, lines=3, src_rows=4))
 
     # Lines and strip boundaries
     add("LIN1", config(x0=0x6000, y0=0x8000, lines=1, src_rows=2))
