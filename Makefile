@@ -13,11 +13,23 @@ OPENROAD   ?= openroad
 include flow/config.mk
 include tools/flow.mk
 
-.PHONY: all synth floorplan place cts route finish picture early equivalence check-floorplan clean-flow
+.PHONY: all check model-tests bench synth floorplan place cts route finish picture early equivalence check-floorplan clean-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 all: place
+
+# ============================================================================
+# Checks of every landing
+# ============================================================================
+
+check: model-tests bench place equivalence early check-floorplan
+
+model-tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	signoff run signoff/gbr.toml --only lock,design,bench,mutants
 
 # ============================================================================
 # Synthesis
