@@ -630,6 +630,7 @@ module gbr_tb;
     run_strip("LM02", 0);
     run_strip("LM03", 0);
     run_strip("LM04", 0);
+    run_strip("LM05", 0);
 
     // Writes and a start while busy leave the running strip alone
     configure(base);

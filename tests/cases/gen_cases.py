@@ -144,6 +144,8 @@ def accepted_cases(rng):
                        lines=1, src_rows=20, gain=0xFFFF))
     add("LM03", config(x0=0x5000, y0=0x8000, dydj=0x3DFFFF, lines=2, src_rows=64))
     add("LM04", config(x0=0x7000, y0=-0x4000, dydi=0x10, fh=32, lines=1, src_rows=1))
+    add("LM05", config(x0=0x1800, y0=0x7FFF_FFFF - 2 * ONE - 1023 * 0x40, dydi=0x40,
+                       dxdj=-0x40, lines=3, src_rows=6))
 
     # Registers and resets
     add("RGS1", config(x0=0x9000, y0=0x1000, lines=2, src_rows=4))
@@ -179,6 +181,9 @@ def refused_cases():
         dict(dydi=0, dydj=0x3E0000),
         dict(dydi=0x400, dydj=0x7FFFFFFF),
         dict(dydi=-0x400, dydj=0x7FFFFFFF, fh=256),
+        dict(y0=0x7FFF_FFFF - 2 * ONE - 1023 * 0x40 + 1, dydj=ONE),
+        dict(y0=-0x8000_0000, dydi=-1, dxdj=0),
+        dict(y0=0x10000, lines=0xFFFF, dydj=0x8000, dydi=0),
     ]
     cases = []
     for number, change in enumerate(changes):
