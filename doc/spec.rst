@@ -486,3 +486,59 @@ domains, and none ends on a synchronizer's first stage. In scan shift
 ``scan_en`` and ``test_mode`` are held high, the clock gates are forced on
 through their test enables, the reset synchronizers are bypassed by
 ``test_mode``, and the SRAMs are disabled by ``scan_en``.
+
+9 Verification
+==============
+
+9.1 Bench
+---------
+
+The self-checking testbench (tb/) drives the three ports and checks every
+dose against beats that the reference model gives for each strip
+(tests/cases/gen_cases.py writes them). Its runs are listed below.
+
+===============  ==========================================================================
+Run              Contents
+===============  ==========================================================================
+``workload``     Sustained identity-scale strip of 24 lines; ``throughput_pct``, the
+                 full-load window and an idle window of 3 us with clocks running
+``stop``         Random stops and stops held for hundreds of cycles; ``skid_beats``
+``warp``         Rotation both ways at the ``DYDI`` limit, shear, downscale, upscale,
+                 random accepted configurations, source gaps
+``edges``        Both row ends, every word boundary at eight phases, footprints inside
+                 one pixel, wholly outside, clipped at the first and last rows
+``lines``        Line-crossing beats, a strip whose doses do not fill the last beat,
+                 back-to-back strips, rows before a start, leftover rows, framing
+``refuse``       Every refusal code beyond and at its limit, writes and starts while
+                 ``BUSY``, ``CLEAR``
+``regs``         Every register: reset value, read-back, read-only and unlisted addresses
+``reset_core``   ``rst_n`` in mid-strip and in every cycle of a register access, the
+                 first access after it, both resets together at 120 ns
+``reset_cfg``    ``cfg_rst_n`` likewise
+===============  ==========================================================================
+
+The sign-off command also runs a draw of mutants against these runs, and
+measures their coverage of the RTL's lines and branches.
+
+9.2 Own checks
+--------------
+
+The checks below are the project's own, for the targets that the sign-off
+command does not measure. Each has been seen to fail on a bad input.
+
+======================  ====================================================================
+Check                   Method
+======================  ====================================================================
+Floorplan               The placed DEF and the flow settings against utilization, keep-outs,
+                        pin edges, macro order and orientation, chains and layers
+Scan shift              A pattern shifted through all nine chains of the stitched netlist
+Four-state              The RTL from an unknown state through both resets: no control output
+                        unknown afterwards
+Insertion delay         Clock latency at every leaf register of the routed layout, at most
+                        2.7 ns at the slow corner
+Idle power              Standard-cell power of the idle window over that of the full-load
+                        window of the ``workload`` run, at most 15%
+======================  ====================================================================
+
+The block is flat, so the sign-off command times it whole and no
+flat-timing script across a hierarchy is needed.
