@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Every run is pinned to its own cores with a fixed thread count, so that
-# runs repeat exactly.
-FLOW_CPUS ?= 8-11
-THREADS   ?= 4
-PINNED     = taskset -c $(FLOW_CPUS)
+# runs repeat exactly. The detailed route takes eight.
+FLOW_CPUS     ?= 8-11
+THREADS       ?= 4
+ROUTE_CPUS    ?= 4-11
+ROUTE_THREADS ?= 8
+PINNED         = taskset -c $(FLOW_CPUS)
 
 SYNTH_EXE   = gatesyn
 PNR_EXE     = /usr/local/bin/laypnr
@@ -30,15 +32,38 @@ endef
 
 # The stock flow runs its stages with the placer; gatesyn's netlist stands
 # in for its synthesis, which -o keeps from running.
-ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(FLOW_BUILD)/logs \
-  REPORTS_DIR=$(FLOW_BUILD)/reports OBJECTS_DIR=$(FLOW_BUILD)/objects \
+# The tree builder's -latency_as_skew builds the pin latencies of the early
+# branch as skew. CTS_ARGS replaces the stock flow's own options, so the
+# cluster size and buffer distance are repeated.
+PNR_CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -latency_as_skew
+
+# $(1) cores, $(2) threads, $(3) work folder, $(4) results folder
+ORFS = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(2) \
+  CTS_ARGS="$(PNR_CTS_ARGS)" \
+  WORK_HOME=$(3) RESULTS_DIR=$(4) LOG_DIR=$(3)/logs \
+  REPORTS_DIR=$(3)/reports OBJECTS_DIR=$(3)/objects \
   -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-# $(1) stage target of the stock flow
+# $(1) stage targets of the stock flow
 define run-stage
-	$(ORFS) $(1)
+	$(call ORFS,$(FLOW_CPUS),$(THREADS),$(FLOW_BUILD),$(RESULTS)) $(1)
+endef
+
+define run-route-stage
+	$(call ORFS,$(ROUTE_CPUS),$(ROUTE_THREADS),$(FLOW_BUILD),$(RESULTS)) $(1)
+endef
+
+# The ECO's layout is a variant of its own, finished by the stock flow's
+# last stages. $(1) stage targets
+define run-eco-stage
+	$(call ORFS,$(FLOW_CPUS),$(THREADS),$(ECO_BUILD),$(ECO_RESULTS)) $(1)
+endef
+
+# $(1) script, then NAME=value words for its environment, on eight threads
+define run-pnr-wide
+	$(2) taskset -c $(ROUTE_CPUS) $(PNR_EXE) -no_init -threads $(ROUTE_THREADS) -exit $(1)
 endef
 
 # $(1) script, then NAME=value words for its environment
@@ -51,7 +76,9 @@ endef
 # ============================================================================
 
 # The check refuses inputs in its own folder and paths through links, so it
-# runs in the real folder with reference and netlist one level below.
+# runs in the real folder with reference and netlist one level below, and
+# the libraries, some of them run-time copies in the build, go by their real
+# paths.
 # $(1) folder, $(2) RTL files, $(3) scan-free netlist
 define run-equivalence
 	rm -rf $(1) && mkdir -p $(1)/golden $(1)/revised
@@ -61,8 +88,9 @@ define run-equivalence
 	  $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out --findings $(1)/golden/findings.txt \
 	  -o $(1)/golden/gbr.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIB_FILES),"$(lib)",)|; s|,\]|]|' \
-	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml
+	libs=$$(for lib in $(SLOW_LIB_FILES); do printf '"%s",' "$$(realpath $$lib)"; done); \
+	  sed -e "s|@LIBS@|$$libs|; s|,\\]|]|" \
+	      -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(PINNED) $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -25 eqcheck.log; exit $$status
 endef
