@@ -12,8 +12,10 @@ OPENROAD   ?= openroad
 
 include flow/config.mk
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: all check model-tests bench synth floorplan place cts route finish picture early equivalence check-floorplan clean-flow
+.PHONY: all check model-tests bench synth floorplan place cts grt route finish eco views signoff picture early equivalence check-floorplan clean-flow \
+        own-checks scan-shift four-state
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -51,12 +53,19 @@ define check-modes
 	done
 endef
 
-$(RESULTS)/1_synth.v: $(SYNTH_NETLIST)
+# The SRAM views state A_DOUT's capacitance limit in farads under a unit of
+# pF, which allows no load at all, so the flow times with copies in pF.
+$(SRAM_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+$(RESULTS)/1_synth.v: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	mkdir -p $(RESULTS) $(REPORTS)
 	$(call check-modes,$<,synth)
 	cp $< $@
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v flow/config.mk
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v flow/config.mk $(SRAM_VIEWS)
 	cp $< $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(call run-stage,do-1_synth)
@@ -82,7 +91,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_MK) $(FLOORPLAN_H
 # Placement
 # ============================================================================
 
-PLACE_HOOKS = flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl
+PLACE_HOOKS = flow/channel_registers.tcl flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl
 
 place: $(RESULTS)/3_place.def $(REPORTS)/timing/func.summary.txt
 
@@ -90,19 +99,142 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(call run-stage,do-place)
 	$(call check-modes,$@,place)
 
-$(REPORTS)/timing/func.summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
+# Timing reports of a stage in every mode
+# $(1) database, $(2) report folder, $(3) NAME=value words for the script
+define stage-reports
 	for mode in flow func shift; do \
-	  $(call run-pnr,flow/report_timing.tcl,SDC_MODE=$$mode DESIGN_FILE=$< \
-	    REPORT_DIR=$(REPORTS)/timing) > $(REPORTS)/timing_$$mode.log 2>&1 \
-	    || { tail -20 $(REPORTS)/timing_$$mode.log; exit 1; }; \
+	  $(call run-pnr,flow/report_timing.tcl,SDC_MODE=$$mode DESIGN_FILE=$(1) REPORT_DIR=$(2) $(3)) \
+	    > $(2)_$$mode.log 2>&1 || { tail -20 $(2)_$$mode.log; exit 1; }; \
 	done
+endef
+
+$(REPORTS)/timing/func.summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
+	$(call stage-reports,$<,$(REPORTS)/timing)
 
 # ============================================================================
-# Later stages
+# Clock tree
 # ============================================================================
 
-cts route finish:
-	@echo "$@: stage not set up yet"; exit 1
+CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl
+
+cts: $(RESULTS)/4_cts.def $(REPORTS)/timing_cts/func.summary.txt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/config.mk $(SRAM_VIEWS)
+	$(call run-stage,do-cts)
+
+$(REPORTS)/timing_cts/func.summary.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
+	$(call stage-reports,$<,$(REPORTS)/timing_cts,CLOCK_TREE=1)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The global route is judged before the detailed route starts: make grt.
+grt: $(RESULTS)/5_1_grt.def $(REPORTS)/timing_grt/func.summary.txt
+
+route: grt $(RESULTS)/5_route.def $(REPORTS)/timing_route/func.summary.txt
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl $(SRAM_VIEWS)
+	$(call run-stage,do-5_1_grt)
+
+$(REPORTS)/timing_grt/func.summary.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
+	$(call stage-reports,$<,$(REPORTS)/timing_grt,CLOCK_TREE=1 PARASITICS=global_routing)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(SRAM_VIEWS)
+	$(call run-route-stage,do-5_2_route)
+	$(call run-stage,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(REPORTS)/timing_route/func.summary.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
+	$(call stage-reports,$<,$(REPORTS)/timing_route,CLOCK_TREE=1 PARASITICS=extract)
+
+# ============================================================================
+# Final layout
+# ============================================================================
+
+# The final DEF, netlist and parasitics come from the router's session, and
+# the GDS merges the SRAM layouts into the streamed DEF.
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(SRAM_VIEWS)
+	$(call run-stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# Written with the DEF; the empty recipe has make look at their dates again
+$(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef: $(RESULTS)/6_final.def ;
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(call run-stage,do-gds)
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repairs on the final layout, with sign-off's parasitics where a whole run
+# has left newer ones. The variant is finished like the main layout.
+ECO_BUILD    = $(FLOW_BUILD)/eco
+ECO_RESULTS  = $(ECO_BUILD)/results
+ECO_SPEF_DIR ?= build/signoff/gbr/parasitics
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/reports/timing/func.summary.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl $(SRAM_VIEWS)
+	mkdir -p $(ECO_RESULTS)
+	$(call run-pnr-wide,flow/eco.tcl,ROUTED_DB=$< ECO_RESULTS=$(ECO_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)) \
+	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_RESULTS)/eco.log
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(call run-eco-stage,do-6_report)
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.def ;
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(call run-eco-stage,do-gds)
+
+$(ECO_BUILD)/reports/timing/func.summary.txt: $(ECO_RESULTS)/6_final.odb flow/report_timing.tcl
+	mkdir -p $(@D)
+	$(call stage-reports,$<,$(ECO_BUILD)/reports/timing,CLOCK_TREE=1 PARASITICS=extract)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each timing view is written in a session of its own, since with both
+# corners loaded the fast view takes the slow clock-to-output. The views'
+# constraints leave out the driving cell, which would enter every arc.
+VIEWS     = build/views
+VIEW_KINDS = slow fast func shift lef
+
+views: $(foreach kind,$(VIEW_KINDS),$(VIEWS)/$(kind).done) $(VIEWS)/gbr.gds $(VIEWS)/gbr.v
+
+$(VIEWS)/gbr_views.sdc: constraints/gbr.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/%.done: $(ECO_RESULTS)/6_final.odb $(VIEWS)/gbr_views.sdc flow/views.tcl
+	$(call run-pnr,flow/views.tcl,VIEW=$* DESIGN_FILE=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/gbr_views.sdc) \
+	  > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	touch $@
+
+$(VIEWS)/gbr.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/gbr.v: $(ECO_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# From a clean build to the ECO's GDS, then the whole sign-off run and the
+# project's own checks
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) eco
+	taskset -c $(ROUTE_CPUS) signoff run signoff/gbr.toml -j $(ROUTE_THREADS)
+	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) $(SIGNOFF_SCRIPTS))
 
 # ============================================================================
 # Views, pictures and checks
@@ -133,6 +265,33 @@ equivalence: $(RESULTS)/3_place.odb
 	  REMOVE_PORTS=scan_out*) > $(RESULTS)/3_place_noscan.log 2>&1 \
 	  || { tail -20 $(RESULTS)/3_place_noscan.log; exit 1; }
 	$(call run-equivalence,$(FLOW_BUILD)/equivalence,$(RTL_FILES),$(RESULTS)/3_place_noscan.v)
+
+# ============================================================================
+# Own sign-off scripts
+# ============================================================================
+
+DFT_BUILD         = build/dft
+SIGNOFF_SCRIPTS   = scan-shift four-state
+SCAN_NETLIST     ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(DFT_BUILD)/3_place_scan.v)
+SCAN_CHAIN_FILE  ?= $(RESULTS)/scan_chains.txt
+FOUR_STATE_DESIGN ?= design.json
+
+own-checks: $(SIGNOFF_SCRIPTS)
+
+# Until the final netlist exists, the chains are simulated on the placed one
+$(DFT_BUILD)/3_place_scan.v: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	$(call run-pnr,flow/write_netlist.tcl,DESIGN_FILE=$< NETLIST_FILE=$@) > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --clocks clk=$(SCAN_CHAINS_CLK) cfg_clk=$(SCAN_CHAINS_CFG_CLK) \
+	  --work $(DFT_BUILD)/scan_shift --simulator '$(SIM_RUN)'
+
+four-state:
+	$(PYTHON) scripts/four_state.py --design $(FOUR_STATE_DESIGN) \
+	  --work $(DFT_BUILD)/four_state --simulator '$(SIM_RUN)'
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -2,21 +2,23 @@
 # channel_release.tcl    Channel limits off after global placement
 # ----------------------------------------------------------------------------
 
-# The detailed placer would treat the density limits as closed areas and the
-# channel regions as fences, which drives the SRAM address and enable logic
-# far from the pins. Global placement has put every register in its channel
-# by now, so legalization needs neither.
+# The detailed placer would treat the density limits as closed areas, which
+# drives the SRAM address and enable logic far from the pins, so they hold
+# only during global placement.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
   }
 }
-foreach region [$block getRegions] {
-  if {[string match channel_* [$region getName]]} {
-    foreach inst [$region getRegionInsts] {
-      $region removeInst $inst
-    }
-    odb::dbRegion_destroy $region
+
+# The registers at the SRAM pins stand on legal sites already. Released,
+# they can still be resized and nudged by the later steps.
+set released 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
   }
 }
+puts "channel_release: $released registers at the SRAM pins released"

@@ -20,16 +20,26 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/gbr.v
 
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
-export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The SRAM views come from run-time copies with A_DOUT's capacitance limit
+# in the library's unit (the Makefile writes them).
+SRAM_LIB_DIR = $(FLOW_BUILD)/lib
+SRAM_VIEWS   = $(foreach m,$(SRAMS),$(foreach c,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(SRAM_LIB_DIR)/$(m)_$(c).lib))
+
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+                        $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+                        $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
 
 # The pad views of the platform are not needed by a block
 export LOAD_ADDITIONAL_FILES = 0
+
+# Clock gates come only from the RTL, and the ECO, which runs outside the
+# stock flow, needs the platform's list as well.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # ============================================================================
 # Constraints
@@ -57,8 +67,11 @@ export CORE_MARGIN_Y           = 11.34
 # Macro stack from south to north, with the space below each macro in um
 export STACK_ORDER       = u_bank3:MX u_bank2:R0 u_count_odd:MX u_count_even:R0 u_bank1:MX u_bank0:R0
 export STACK_SPACE_BELOW = 0 90.0 5.0 50.0 5.0 90.0
+# The SRAMs' n-well reaches 0.23 um past their top edge, so a row closer
+# than 3 um above a macro would face it with its own n-well across less
+# than the 1.8 um of rule NW.b1.
 export MACRO_HALO_X      = 4.80
-export MACRO_HALO_Y      = 2.00
+export MACRO_HALO_Y      = 3.00
 
 # Scan flops that replace each plain flop after the floorplan
 export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
@@ -89,6 +102,7 @@ export MAX_ROUTING_LAYER = Metal5
 export SCAN_CHAINS_CLK     = 8
 export SCAN_CHAINS_CFG_CLK = 1
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = flow/channel_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/channel_limit.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/channel_release.tcl
@@ -102,3 +116,54 @@ export IO_PLACER_V        = Metal2
 export PLACE_DENSITY      = 0.60
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# Sign-off extracts the slow corner with RC about 11% over the flow's
+# model, so repairs keep that much of each slew and load limit in hand.
+export CAP_MARGIN  = 15
+export SLEW_MARGIN = 15
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# Lead in ns of the SRAM clock pins and the stall sources over the leaf
+# registers. It buys the SRAM read path time and the SRAM inputs hold. A
+# stall source that samples a port leads by less, to stay within 0.5 ns of
+# the mean arrival at the port registers at every corner.
+export CTS_EARLY_LEAD = 1.0
+export CTS_PORT_LEAD  = 0.3
+
+export PRE_CTS_TCL  = flow/clock_tree.tcl
+export POST_CTS_TCL = flow/cts_repair.tcl
+
+# Port budgets follow the tree, so timing is repaired only once the
+# constraints have been read again behind it.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Capacity held back for the detailed router, by layer
+export ROUTE_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export PRE_GLOBAL_ROUTE_TCL    = flow/global_route.tcl
+
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER) \
+                             -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Extraction rules of the kit at its largest and smallest capacitances
+RCX_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+export RCX_RULES_SLOW = $(RCX_RULES_DIR)/ihp-sg13g2.max.magic.rules
+export RCX_RULES_FAST = $(RCX_RULES_DIR)/ihp-sg13g2.min.magic.rules

@@ -10,15 +10,25 @@ The table lists every layout run that decided something, newest last. Slack
 is at the slow corner (1.08 V, 125 C) in mode ``func``, with scan flops,
 clock gates, 5% derates and 0.22 ns setup uncertainty, and with ideal clocks
 before the clock tree. Hold before the tree is unrepaired and shown only for
-reference. Area is the standard-cell area after placement, without the six
-SRAMs (514,422 um2).
+reference. Routed runs give the sign-off command's figures on the ECO's
+layout, with hold at the fast corner (1.32 V, −40 C). Area is the
+standard-cell area without the six SRAMs (514,422 um2), after placement or,
+for routed runs, in the final layout. Runs from P3 on used a flow that was
+not yet committed, so their commit is left open.
 
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 Run    Commit   LANES  Stage       WNS (ns)   TNS (ns)  Hold      Overflow     DRC  Area (um2)  Record
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 P1     7e314c3  6      placement   +0.654     0         −0.717    0            --   636,091     p1_first_placement.rst
 P2     cb2417d  5      placement   +0.108     0         −0.726    0            --   585,249     p2_five_lanes.rst
+P3     --       5      placement   +0.158     0         −0.730    0            --   582,620     p3_channel_registers.rst
+P4     --       5      placement   −1.155     −11.2     --        overflow     --   --          p4_lane_regions.rst
+R1     --       5      routed      +0.625     0         +0.064    0            0    --          r1_first_route.rst
+R2     --       5      routed      +0.495     0         +0.111    0            1    619,740     r2_port_lead.rst
+R3     --       5      routed      +0.536     0         +0.120    0            0    618,553     r3_row_halo.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
-Overflow is that of the global-route estimate after placement. DRC is not
-run before detailed routing.
+Overflow is that of the global-route estimate after placement, or of the
+global route itself for routed runs. DRC counts the markers of the kit's
+deck in the sign-off run (R1 was checked by the router only); it is not run
+before detailed routing. R1 was judged on the routed layout without an ECO.

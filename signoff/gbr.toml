@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
+def   = "build/flow/eco/results/6_final.def"
+gds   = "build/flow/eco/results/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -41,6 +41,31 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.state_q[2]", "u_regs.acknowledge_q", "u_regs.running_q"]
+reason = "request and acknowledge levels and the core's running status, each through a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.hold_write_q", "u_cfg_port.hold_address_q", "u_cfg_port.hold_wdata_q"]
+reason = "holding registers of the register port, stable while the core sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold_q"]
+reason = "read data holding register of the core, stable while the register port sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "cfg_rst_n"]
+reason = "each reset is released through a two-stage synchronizer of every clock that it resets"
 
 # ---------------------------------------------------------------------------
 # Power
