@@ -228,13 +228,18 @@ $(VIEWS)/gbr.v: $(ECO_RESULTS)/6_final.v
 # Sign-off
 # ============================================================================
 
-# From a clean build to the ECO's GDS, then the whole sign-off run and the
-# project's own checks
+# From a clean build to the ECO's GDS and the views, then the whole sign-off
+# run and the project's own checks. Both parts run, and either fails the
+# target. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) eco
-	taskset -c $(ROUTE_CPUS) signoff run signoff/gbr.toml -j $(ROUTE_THREADS)
-	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) $(SIGNOFF_SCRIPTS))
+	$(MAKE) eco views
+	status=0; \
+	taskset -c $(ROUTE_CPUS) signoff run signoff/gbr.toml -j $(ROUTE_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1;) \
+	exit $$status
 
 # ============================================================================
 # Views, pictures and checks
@@ -244,9 +249,14 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(call run-pnr,$(FLOW_HOME)/scripts/write_def.tcl,ODB_FILE=$< DEF_FILE=$@) > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
-picture: $(FLOW_BUILD)/gbr_place.png
+picture: $(FLOW_BUILD)/gbr_place.png $(FLOW_BUILD)/gbr_final.png
 
 $(FLOW_BUILD)/gbr_place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(FLOW_BUILD)/gbr_final.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
@@ -272,7 +282,7 @@ equivalence: $(RESULTS)/3_place.odb
 
 DFT_BUILD         = build/dft
 SIGNOFF_SCRIPTS   = scan-shift four-state
-SCAN_NETLIST     ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(DFT_BUILD)/3_place_scan.v)
+SCAN_NETLIST     ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v) $(DFT_BUILD)/3_place_scan.v)
 SCAN_CHAIN_FILE  ?= $(RESULTS)/scan_chains.txt
 FOUR_STATE_DESIGN ?= design.json
 

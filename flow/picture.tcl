@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl    Small picture of a placed layout
+# picture.tcl    Small picture of a layout
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)

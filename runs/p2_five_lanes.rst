@@ -44,3 +44,7 @@ Edges over capacity    492         83
 The global-route estimate has no overflow: 83 gcell edges lie over the
 adjusted capacity by 95 tracks, each with free tracks left. The capacitance
 misses at the SRAM ``A_DOUT`` pins remain, as in P1.
+
+.. figure:: ../doc/images/gbr_placed_p2.png
+
+   Placed layout of P2, drawn by ``make picture``.

@@ -79,3 +79,7 @@ sign-off leaves out for this block. Sign-off feeds the supply over the
 TopMetal1 pins. The flow's own drop estimate, from bumps at a 140 um pitch
 and its default activity, is 1.6% on VDD and 1.1% on VSS (3.1% on VDD in
 R2), against 0.12% from sign-off.
+
+.. figure:: ../doc/images/gbr_routed_r3.png
+
+   Routed layout of R3 after the ECO, drawn by ``make picture``.
