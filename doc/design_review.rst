@@ -122,7 +122,34 @@ specification and a directed bench case, and each passes on the RTL.
 3 Found in implementation
 =========================
 
-Writing the reference model showed that a long strip could wrap Y modulo
-2^32, so that the low mark fell and a row could be read after it was
-overwritten. Start check code 7 (``RANGE``) now refuses such a strip, and the
-``refuse`` run and the model tests cover it.
+The cases below were found while the design was built, and changed the
+plan. Each is covered as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - A long strip could wrap Y modulo 2^32, so that the low mark fell and a row was read after it had been overwritten.
+     - Start check code 7 (``RANGE``) refuses such a strip (interface 5.3).
+     - ``refuse``; model tests
+   * - I2
+     - A core reset just before ``cfg_ack`` rose let the acknowledge through while ``rst_n`` was low, with data from before the reset.
+     - The register port sees ``rst_n`` through a reset synchronizer of its own that clears at once (interface 7).
+     - ``reset_core`` (``rst_n`` swept over a read and a write)
+   * - I3
+     - Lanes split across the stack made every broadcast bit cross its channel; all three channels overflowed and setup missed by 1.9 ns.
+     - Lanes left to placement, which puts them west of the stack (spec 5.3).
+     - run P4 against P3
+   * - I4
+     - The stop register on the early branch, 1.0 ns ahead, missed the port-skew limit of 0.5 ns (1.046 ns).
+     - It leads by 0.3 ns; the other stall source and the gates keep 1.0 ns (spec 6).
+     - runs R1 and R2 (port skew 0.364 ns)
+   * - I5
+     - The lane count planned at six gave 36,120 cells against 31,000.
+     - ``LANES`` = 5 (spec 4.7).
+     - runs P1 and P2

@@ -427,12 +427,16 @@ their west ends on Metal3 and Metal5. The stack is about 970 um high.
 5.3 Regions
 -----------
 
-The broadcast leaves the channels at both ends. Half of the lanes lie west of
-the stack and half east of it. The stream input and the band writer sit west
-of the stack at the height of channel C, beside the source pins. The dose
-output sits east of it, beside the dose pins. The footprint generator,
-register file, register port, stall control and clock root lie in a strip
-south of the stack, beside the south-edge pins.
+The read, write-data and address registers of each channel are placed by
+script at the macro pins that they serve, so the ``A_DOUT`` nets stay short
+(about 10 fF). The other units are left to placement, which puts all five
+lanes west of the stack, where the broadcast leaves the channels, and the
+dose output toward the east pins.
+
+The first plan split the lanes across the stack, with the generator and the
+register file in a strip south of it. Run P4 tried it: every broadcast bit
+then crossed the full length of its channel, all three channels overflowed,
+and setup missed by 1.9 ns. The split was dropped.
 
 5.4 Pins and grid
 -----------------
@@ -451,8 +455,15 @@ the six SRAM clock pins, the stall source registers and the root clock
 gates, and gated subtrees for each region. The insertion delay at the leaf
 registers is at most 2.7 ns.
 
-Each region has one gate near the root. The regions are: writer, write
-registers, read registers, generator, each lane, dose output
+The early branch leads the leaf registers by 1.0 ns at the SRAM clocks, the
+writer's hold register and the gates. The stop register samples the
+``m_dose_stop`` port, and a port register must arrive within 0.5 ns of the
+mean, so it leads by 0.3 ns only. In run R3 the leaf registers see 2.31 ns
+on average at the slow corner, the SRAM clocks about 1.24 ns, and the gates
+0.95 to 1.58 ns.
+
+Each region has one gate near the root, eleven in all. The regions are:
+writer, write registers, read registers, generator, each lane, dose output
 and register file. A region's gate is enabled by its own valid or busy bits,
 and in the read pipeline by advance as well, so an idle block clocks almost
 nothing. The enables come from leaf flip-flops and are timed against the
