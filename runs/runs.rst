@@ -13,8 +13,9 @@ before the clock tree. Hold before the tree is unrepaired and shown only for
 reference. Routed runs give the sign-off command's figures on the ECO's
 layout, with hold at the fast corner (1.32 V, −40 C). Area is the
 standard-cell area without the six SRAMs (514,422 um2), after placement or,
-for routed runs, in the final layout. Runs from P3 on used a flow that was
-not yet committed, so their commit is left open.
+for routed runs, in the final layout. Runs P3 to R2 used intermediate states
+of the flow that were not committed, so their commit is left open; R3 is
+the flow of commit d309de2.
 
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 Run    Commit   LANES  Stage       WNS (ns)   TNS (ns)  Hold      Overflow     DRC  Area (um2)  Record
@@ -25,7 +26,7 @@ P3     --       5      placement   +0.158     0         −0.730    0           
 P4     --       5      placement   −1.155     −11.2     --        overflow     --   --          p4_lane_regions.rst
 R1     --       5      routed      +0.625     0         +0.064    0            0    --          r1_first_route.rst
 R2     --       5      routed      +0.495     0         +0.111    0            1    619,740     r2_port_lead.rst
-R3     --       5      routed      +0.536     0         +0.120    0            0    618,553     r3_row_halo.rst
+R3     d309de2  5      routed      +0.536     0         +0.120    0            0    618,553     r3_row_halo.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the

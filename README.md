@@ -7,44 +7,50 @@ integrates the exposed area under each output pixel's footprint exactly, and
 sends five 8-bit doses a beat to the modulator. It is hardened as one flat
 macro on IHP SG13G2 at 137.5 MHz.
 
-![Placed layout, run P2](doc/images/gbr_placed_p2.png)
+![Routed layout, run R3](doc/images/gbr_routed_r3.png)
 
-*Placed layout of run P2 (commit cb2417d), drawn by `make picture`: the SRAM
-stack at the center, source pins west, dose pins east, register port,
-clocks and scan south.*
+*Routed layout of run R3 after the ECO (commit d309de2), drawn by
+`make picture`: the SRAM stack at the center with its three channels, the
+lanes west of it, source pins west, dose pins east, register port, clocks
+and scan south.*
 
 ## Targets
 
-The design is **not signed off**. The layout ends at global placement, and
-the whole sign-off has not been run. The measured figures below come from
-the runs named, at the slow corner unless stated.
+The whole sign-off run on the routed layout of run R3 gave SIGNOFF OPEN:
+every check passed, and the one open item was the record of its figures
+(runs/signoff.csv). The figures below are the sign-off command's unless a
+project script is named, at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Period, `clk` | 7.27 ns | +0.108 ns setup slack, ideal clocks | P2, cb2417d |
-| Period, `cfg_clk` / shift | 20 ns / 40 ns | met, ideal clocks (shift +0.764 ns) | P2, cb2417d |
-| Hold, slow and fast | 0 ns, 0.05 ns uncertainty | not repaired yet (before the clock tree) | -- |
-| Port budgets | 3.3 / 2.9 / 10 ns outside | constrained; checked by early sign-off | P2, cb2417d |
-| Clock insertion delay | 2.7 ns | not measured (no clock tree yet) | -- |
-| Static IR drop | 3% per rail | not measured | -- |
-| Idle / full-load power | 15% | not measured | -- |
-| Throughput | 97% of the formula | 99% (`throughput_pct`) | bench, 4796168 |
-| Skid after stop | 4 beats | 2 beats (`skid_beats`) | bench, 4796168 |
-| Cells | about 31,000 | 31,802 (buffers and ties aside) | P2, cb2417d |
-| Utilization | 54% at the start | 54% floorplan, 55.2% placed | P2, cb2417d |
-| Die | about 1.4 : 1 | 1,687.20 x 1,217.16 um (core 1,668.00 x 1,194.48) | P2, cb2417d |
+| Period, `clk` | 7.27 ns | met, setup slack +0.536 ns | R3, d309de2 |
+| Period, `cfg_clk` | 20 ns | met | R3, d309de2 |
+| Period, shift | 40 ns | met, setup slack +1.324 ns | R3, d309de2 |
+| Setup, typical / fast | 0 ns | +1.885 / +2.559 ns | R3, d309de2 |
+| Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.322 / +0.214 / +0.123 ns (shift fast +0.120 ns) | R3, d309de2 |
+| Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.364 ns of the mean arrival | R3, d309de2 |
+| Clock insertion delay | 2.7 ns | 2.31 ns mean, 2.41 ns at the latest leaf (flow) | R3, d309de2 |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.10% VSS | R3, d309de2 |
+| Idle / full-load power | 15% | see the idle-power check | -- |
+| Throughput | 97% of the formula | 99% (`throughput_pct`) | bench, d309de2 |
+| Skid after stop | 4 beats | 2 beats (`skid_beats`) | bench, d309de2 |
+| Cells | about 31,000 | 31,802 (buffers and ties aside) | R3, d309de2 |
+| Utilization | 54% at the start | 54% at the floorplan, 56.9% routed | R3, d309de2 |
+| Die | about 1.4 : 1 | 1,687.20 x 1,217.16 um, core 1,668.00 x 1,194.48 um | R3, d309de2 |
+| DRC, LVS, antennas | none | 0 markers, LVS clean, no antenna violation | R3, d309de2 |
+| Power, workload | -- | 87.3 mW at typical, of which 37.6 mW SRAMs | R3, d309de2 |
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL at five
-lanes, the self-checking testbench (nine runs, all passing), the mutant
-draw (all caught), constraints for `func` and `shift`, and the flow through
-global placement on a designed floorplan, with scan stitched and the placed
-netlist proved equal to the RTL.
+The design is **not signed off** yet: the record of the whole run's
+figures is open, and so are the project's own insertion-delay and
+idle-power checks. signoff/pending lists each open item with its reason.
 
-Open: clock tree, routing, GDS, hand-off views and the whole sign-off;
-coverage; the project's own scan, four-state, insertion-delay and power
-scripts. signoff/pending lists every open item with its reason.
+Closed: the specification (doc/), the reference model, the RTL at five
+lanes, the self-checking testbench (nine runs), coverage (99.7% of lines,
+98.8% of branches), every mutant drawn caught, constraints for `func` and
+`shift`, the designed floorplan, grid and clock tree, the flow to GDS with
+an ECO stage and hand-off views, and the scan-shift and four-state checks.
 
 ## Use
 
@@ -59,7 +65,11 @@ DEF and the floorplan check. `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make synth` | netlist and cell count per unit |
 | `make place` | floorplan, grid, scan, global and detailed placement, timing reports |
-| `make picture` | PNG of the placed layout |
+| `make cts`, `make route`, `make finish`, `make eco` | clock tree, routing, GDS, ECO of the routed layout |
+| `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views |
+| `make signoff` | clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make own-checks` | the project's own checks |
+| `make picture` | PNGs of the placed and the routed layout |
 | `make equivalence` | placed netlist against the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
