@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk    Simulator invocations of the scan and reset checks
+# sim.mk    Simulator invocation of the own checks
 # ----------------------------------------------------------------------------
 
 SIM_EXE = poppy
