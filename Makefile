@@ -281,7 +281,8 @@ equivalence: $(RESULTS)/3_place.odb
 # ============================================================================
 
 DFT_BUILD         = build/dft
-SIGNOFF_SCRIPTS   = scan-shift four-state
+POWER_BUILD       = build/power
+SIGNOFF_SCRIPTS   = scan-shift four-state insertion-delay idle-power
 SCAN_NETLIST     ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v) $(DFT_BUILD)/3_place_scan.v)
 SCAN_CHAIN_FILE  ?= $(RESULTS)/scan_chains.txt
 FOUR_STATE_DESIGN ?= design.json
@@ -302,6 +303,46 @@ scan-shift: $(SCAN_NETLIST)
 four-state:
 	$(PYTHON) scripts/four_state.py --design $(FOUR_STATE_DESIGN) \
 	  --work $(DFT_BUILD)/four_state --simulator '$(SIM_RUN)'
+
+# Layout of the clock and power checks: the ECO's final layout when it exists,
+# else the latest stage of the flow. Without a SPEF, parasitics are estimated
+# from placement.
+LAYOUT_STAGES      = $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).def) $(ECO_RESULTS)/6_final.def
+LAYOUT_DEF        ?= $(lastword $(foreach file,$(LAYOUT_STAGES),$(wildcard $(file))))
+LAYOUT_SPEF       ?= $(wildcard $(LAYOUT_DEF:.def=.spef))
+LAYOUT_NETLIST    ?= $(firstword $(wildcard $(LAYOUT_DEF:.def=.v)) $(POWER_BUILD)/netlists/$(notdir $(LAYOUT_DEF:.def=.v)))
+LAYOUT_LEFS        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+LAYOUT_RC          = $(PLATFORM_DIR)/setRC.tcl
+FUNC_SDC           = constraints/gbr_func.sdc
+POWER_LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+TIMER              = $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit
+INSERTION_LIMIT_NS   ?= 2.7
+IDLE_POWER_LIMIT_PCT ?= 15
+IDLE_POWER_FULL      ?= full
+IDLE_POWER_IDLE      ?= idle
+
+.PHONY: insertion-delay idle-power
+
+insertion-delay: $(SRAM_VIEWS)
+	$(PYTHON) scripts/insertion_delay.py --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' --lef $(LAYOUT_LEFS) \
+	  --lib $(SLOW_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --limit-ns $(INSERTION_LIMIT_NS) \
+	  --timer '$(TIMER)' --work $(POWER_BUILD)/insertion_delay
+
+# Stages before the final one leave no netlist. The workload then runs on one
+# written from the stage's database at every call, so that it matches the DEF,
+# and the flow's results are never prerequisites that make could remake.
+$(POWER_BUILD)/netlists/%.v: $(POWER_BUILD)/always
+	mkdir -p $(@D)
+	$(call run-pnr,flow/write_netlist.tcl,DESIGN_FILE=$(dir $(LAYOUT_DEF))$*.odb NETLIST_FILE=$@) > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+.PHONY: $(POWER_BUILD)/always
+
+idle-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(SRAM_VIEWS)
+	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' \
+	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --design design.json \
+	  --full-window $(IDLE_POWER_FULL) --idle-window $(IDLE_POWER_IDLE) --limit-pct $(IDLE_POWER_LIMIT_PCT) \
+	  --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/idle_power
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -29,9 +29,9 @@ project script is named, at the slow corner (1.08 V, 125 C) unless stated.
 | Setup, typical / fast | 0 ns | +1.885 / +2.559 ns | R3, d309de2 |
 | Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.322 / +0.214 / +0.123 ns (shift fast +0.120 ns) | R3, d309de2 |
 | Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.364 ns of the mean arrival | R3, d309de2 |
-| Clock insertion delay | 2.7 ns | 2.31 ns mean, 2.41 ns at the latest leaf (flow) | R3, d309de2 |
+| Clock insertion delay | 2.7 ns | 2.405 ns at the latest leaf register, 2.27 ns mean (`make insertion-delay`) | R3, d309de2 |
 | Static IR drop | 3% per rail | 0.12% VDD, 0.10% VSS | R3, d309de2 |
-| Idle / full-load power | 15% | see the idle-power check | -- |
+| Idle / full-load power | 15% | 7.0%: 3.44 mW idle, 49.37 mW full load, standard cells at typical (`make idle-power`) | R3, d309de2 |
 | Throughput | 97% of the formula | 99% (`throughput_pct`) | bench, d309de2 |
 | Skid after stop | 4 beats | 2 beats (`skid_beats`) | bench, d309de2 |
 | Cells | about 31,000 | 31,802 (buffers and ties aside) | R3, d309de2 |
@@ -43,14 +43,14 @@ project script is named, at the slow corner (1.08 V, 125 C) unless stated.
 ## Status
 
 The design is **not signed off** yet: the record of the whole run's
-figures is open, and so are the project's own insertion-delay and
-idle-power checks. signoff/pending lists each open item with its reason.
+figures is open. signoff/pending lists each open item with its reason.
 
 Closed: the specification (doc/), the reference model, the RTL at five
 lanes, the self-checking testbench (nine runs), coverage (99.7% of lines,
 98.8% of branches), every mutant drawn caught, constraints for `func` and
 `shift`, the designed floorplan, grid and clock tree, the flow to GDS with
-an ECO stage and hand-off views, and the scan-shift and four-state checks.
+an ECO stage and hand-off views, and the project's own scan-shift,
+four-state, insertion-delay and idle-power checks.
 
 ## Use
 
