@@ -31,7 +31,7 @@ model-tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 bench:
-	signoff run signoff/gbr.toml --only lock,design,bench,mutants
+	signoff run signoff/gbr.toml --only lock,design,bench,mutants,coverage
 
 # ============================================================================
 # Synthesis

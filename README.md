@@ -55,7 +55,7 @@ four-state, insertion-delay and idle-power checks.
 ## Use
 
 The test command is `make check`. It runs the model tests, the sign-off
-command's design, bench and mutant checks, the flow through global
+command's design, bench, mutant and coverage checks, the flow through global
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist, the early sign-off on the placed
