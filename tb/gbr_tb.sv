@@ -763,7 +763,7 @@ module gbr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: reset_core and reset_cfg helpers
+  // Run: reset_core and reset_cfg tasks
   // --------------------------------------------------------------------------
 
   // Access whose request rises in the first register clock cycle after the resets end
