@@ -27,6 +27,7 @@ P4     --       5      placement   −1.155     −11.2     --        overflow  
 R1     --       5      routed      +0.625     0         +0.064    0            0    --          r1_first_route.rst
 R2     --       5      routed      +0.495     0         +0.111    0            1    619,740     r2_port_lead.rst
 R3     d309de2  5      routed      +0.536     0         +0.120    0            0    618,553     r3_row_halo.rst
+S1     1c962a8  5      sign-off    +0.536     0         +0.120    0            0    618,553     s1_clean_signoff.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
