@@ -51,3 +51,11 @@ Not judged here: ``frozen`` (no ECO against a frozen start), ``rebuilt``
 fault is listed). The IR drop is computed with the supply fed over every
 TopMetal1 pin of the block; the chip's own drop above those pins is not in
 it.
+
+A second whole run on the same layout, with commit 465963d checked out,
+then gave:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS gbr: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -16,9 +16,7 @@ and scan south.*
 
 ## Targets
 
-The whole sign-off run on the routed layout of run R3 gave SIGNOFF OPEN:
-every check passed, and the one open item was the record of its figures
-(runs/signoff.csv). The figures below are the sign-off command's unless a
+The whole sign-off run on the routed layout of run R3 passed every check. The figures below are the sign-off command's unless a
 project script is named, at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Limit | Measured | Run, commit |
@@ -42,8 +40,11 @@ project script is named, at the slow corner (1.08 V, 125 C) unless stated.
 
 ## Status
 
-The design is **not signed off** yet: the record of the whole run's
-figures is open. signoff/pending lists each open item with its reason.
+The block is signed off at commit 465963d: a whole run of the sign-off
+command on the layout of a clean `make signoff` rebuild gave
+**SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not
+applicable), and the project's own checks passed (run S1,
+runs/s1_clean_signoff.rst). Nothing is pending.
 
 Closed: the specification (doc/), the reference model, the RTL at five
 lanes, the self-checking testbench (nine runs), coverage (99.7% of lines,
@@ -51,6 +52,15 @@ lanes, the self-checking testbench (nine runs), coverage (99.7% of lines,
 `shift`, the designed floorplan, grid and clock tree, the flow to GDS with
 an ECO stage and hand-off views, and the project's own scan-shift,
 four-state, insertion-delay and idle-power checks.
+
+Known weaknesses: the IR drop is computed with the supply fed over every
+TopMetal1 pin of the block, so the chip's drop above those pins must be
+budgeted at the top; the ECO pads hold with about 1,000 buffers even when
+nothing fails; the sign-off's rtl check rests 433 of 15,022 points on
+random cycles, because timing repair rebuilt some logic cones; an offset in
+the stored running counts cannot be seen at the outputs, since lanes use
+only their differences; no planted faults are listed for the sign-off
+command's faults check.
 
 ## Use
 
