@@ -18,10 +18,11 @@ EQCHECK_EXE = eqcheck
 # Synthesis
 # ============================================================================
 
-# $(1) output folder, $(2) LANES, $(3) RTL files
+# $(1) output folder, $(2) LANES, $(3) RTL files, $(4) constraints, by
+# default the release's
 define run-synth
 	mkdir -p $(1)
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(THREADS) SYNTH_SDC=$(4) \
 	  $(PINNED) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
 endef
@@ -45,9 +46,12 @@ PNR_CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export REPAIR_SETTINGS_TCL = tools/repair_settings.tcl
 export REPAIR_TIMING_ARGS  = -hold_missed_only
 
-# $(1) cores, $(2) threads, $(3) work folder, $(4) results folder
+# $(1) cores, $(2) threads, $(3) work folder, $(4) results folder. A speed
+# grade names its own settings in FLOW_CONFIG.
+FLOW_CONFIG ?= flow/config.mk
+
 ORFS = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(2) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(2) \
   CTS_ARGS="$(PNR_CTS_ARGS)" \
   WORK_HOME=$(3) RESULTS_DIR=$(4) LOG_DIR=$(3)/logs \
   REPORTS_DIR=$(3)/reports OBJECTS_DIR=$(3)/objects \

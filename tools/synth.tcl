@@ -48,8 +48,13 @@ read_rtl -top gbr -parameter LANES=$lanes {*}$rtl_files
 # Constraints and synthesis
 # ============================================================================
 
+# SYNTH_SDC names a speed grade's own constraints
 set sdc_mode func
-read_sdc -read_dir /opt/signoff constraints/gbr.sdc
+set sdc_file constraints/gbr.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The instantiated clock gates are always kept; dont_touch also keeps any
 # whose enable turns out constant.
