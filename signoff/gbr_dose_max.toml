@@ -107,8 +107,11 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
+# The ECO only adds cells, and its repair stage adds buffers without
+# resizing a cell of the released layout
 [[goal]]
 figure = "cells_resized"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
