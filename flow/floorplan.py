@@ -15,11 +15,16 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
 def read_settings(*paths):
-    """Plain assignments of make files; values that refer to others stay as text."""
+    """Plain assignments of make files and those they include; values that
+    refer to others stay as text."""
     settings = {}
     for path in paths:
         text = Path(path).read_text().replace("\\\n", " ")
         for line in text.splitlines():
+            included = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(included[1]))
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*(#.*)?$", line)
             if match:
                 settings[match[1]] = " ".join(match[2].split())
