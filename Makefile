@@ -10,7 +10,11 @@ RTL_FILES   = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wi
 PYTHON     ?= python3
 OPENROAD   ?= openroad
 
-include flow/config.mk
+# Layout settings of the level being built: the release's, or a speed
+# grade's own file, which includes them
+FLOW_CONFIG ?= flow/config.mk
+
+include $(FLOW_CONFIG)
 include tools/flow.mk
 include tools/sim.mk
 
@@ -26,7 +30,32 @@ all: place
 # Checks of every landing
 # ============================================================================
 
-check: model-tests bench dose-max-bench place equivalence early dose-max-early check-floorplan
+check: prerequisites
+	$(MAKE) model-tests bench dose-max-bench place equivalence early dose-max-early check-floorplan \
+	  grade-bench grade-early grade-check-floorplan
+
+# Commands, Python packages and kit files that the build needs, checked
+# before the first stage so that a long build does not stop halfway
+REQUIRED_COMMANDS = make patch taskset $(PYTHON) $(OPENROAD) signoff $(SYNTH_EXE) $(PNR_EXE) $(EQCHECK_EXE) $(SIM_EXE)
+REQUIRED_MODULES  = pytest klayout.db
+REQUIRED_FILES    = $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: prerequisites
+
+prerequisites:
+	@missing=""; \
+	for command in $(REQUIRED_COMMANDS); do \
+	  command -v $$command > /dev/null || missing="$$missing command $$command,"; \
+	done; \
+	for module in $(REQUIRED_MODULES); do \
+	  $(PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing Python package $$module,"; \
+	done; \
+	for file in $(REQUIRED_FILES); do \
+	  [ -f $$file ] || missing="$$missing file $$file,"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "prerequisites: missing$${missing%,}"; exit 1; fi; \
+	echo "prerequisites: $(words $(REQUIRED_COMMANDS)) commands, $(words $(REQUIRED_MODULES)) Python packages and $(words $(REQUIRED_FILES)) kit files found"
 
 model-tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -42,8 +71,8 @@ SYNTH_NETLIST = $(FLOW_BUILD)/synth/gbr.v
 
 synth: $(RESULTS)/1_synth.odb
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/gbr.sdc
-	$(call run-synth,$(FLOW_BUILD)/synth,$(LANES),$(RTL_FILES))
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(SDC_FILE)
+	$(call run-synth,$(FLOW_BUILD)/synth,$(LANES),$(RTL_FILES),$(SDC_FILE))
 
 # Every mode must match all its names and leave no endpoint open
 define check-modes
@@ -66,7 +95,7 @@ $(RESULTS)/1_synth.v: $(SYNTH_NETLIST) $(SRAM_VIEWS)
 	$(call check-modes,$<,synth)
 	cp $< $@
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v flow/config.mk $(SRAM_VIEWS)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v flow/config.mk $(FLOW_CONFIG) $(SRAM_VIEWS)
 	cp $< $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(call run-stage,do-1_synth)
@@ -76,18 +105,18 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.v flow/config.mk $(SRAM_VIEWS)
 # ============================================================================
 
 FLOORPLAN_HOOKS = flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pins.tcl \
-                  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
+                  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl $(FOOTPRINT_TCL)
 
 floorplan: $(RESULTS)/2_floorplan.def
 
 # Utilization of the netlist in the frozen core
-$(REPORTS)/floorplan.txt: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
+$(REPORTS)/floorplan.txt: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(REPORTS)
-	$(PYTHON) flow/floorplan.py --netlist $< \
+	$(PYTHON) flow/floorplan.py --config $(FLOW_CONFIG) --netlist $< \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) > $@ || { cat $@; exit 1; }
 	cat $@
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(REPORTS)/floorplan.txt $(FLOORPLAN_HOOKS) flow/config.mk
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(REPORTS)/floorplan.txt $(FLOORPLAN_HOOKS) flow/config.mk $(FLOW_CONFIG)
 	$(call run-stage,do-floorplan)
 
 # ============================================================================
@@ -95,7 +124,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(REPORTS)/floorplan.txt $(FL
 # ============================================================================
 
 PLACE_HOOKS = flow/channel_registers.tcl flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl \
-              flow/port_diodes.tcl
+              flow/port_diodes.tcl $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)
 
 place: $(RESULTS)/3_place.def $(REPORTS)/timing/func.summary.txt
 
@@ -123,7 +152,7 @@ CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl $(REPAIR_SETTINGS_TCL)
 
 cts: $(RESULTS)/4_cts.def $(REPORTS)/timing_cts/func.summary.txt
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/config.mk $(SRAM_VIEWS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/config.mk $(FLOW_CONFIG) $(SRAM_VIEWS)
 	$(call run-stage,do-cts)
 
 $(REPORTS)/timing_cts/func.summary.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
@@ -214,6 +243,9 @@ RELEASED_VIEWS = gbr.lef gbr_slow.lib gbr_fast.lib gbr_shift_slow.lib gbr_shift_
 # and tables leave when their parasitics equal sign-off's.
 VIEW_TOLERANCE_PS ?= 10
 
+# Functional clk period of the level, for the top that reads its models
+CLK_PERIOD_NS ?= 7.27
+
 # Views of one level, with its hand-off set, committed copies and timing
 # check. $(1) prefix of the level's targets, $(2) variable of its views
 # folder, which $(2)_LAYOUT (final layout without extension), $(2)_SIGNOFF
@@ -224,7 +256,7 @@ define level-views
 
 $(1)views: $(foreach kind,$(VIEW_KINDS),$($(2))/$(kind).done) $($(2))/gbr.gds $($(2))/gbr.v
 
-$($(2))/gbr_views.sdc: constraints/gbr.sdc
+$($(2))/gbr_views.sdc: $(GBR_SDC)
 	mkdir -p $$(@D)
 	sed '/^set_driving_cell /d' $$< > $$@
 	! grep -q set_driving_cell $$@
@@ -270,7 +302,8 @@ $(1)release-views: $(1)views
 $(1)view-timing: $$(SRAM_VIEWS)
 	$$(PYTHON) scripts/view_timing.py --views $$($(2)) --lef $$(LAYOUT_LEFS) \
 	  --cell-libs $$(PLATFORM_DIR)/lib --reach-libs $$(SLOW_LIB_FILES) --signoff $$($(2)_SIGNOFF)/timing \
-	  --tolerance-ps $$(VIEW_TOLERANCE_PS) --timer '$$(TIMER)' --work $$(dir $$($(2)))view_timing
+	  --tolerance-ps $$(VIEW_TOLERANCE_PS) --clk-period-ns $$(CLK_PERIOD_NS) --timer '$$(TIMER)' \
+	  --work $$(dir $$($(2)))view_timing
 endef
 
 # Release 1.0, from the ECO of the frozen layout
@@ -286,11 +319,12 @@ $(eval $(call level-views,,VIEWS))
 # Sign-off
 # ============================================================================
 
-# Both levels from a clean build: release 1.0 to its GDS and views, and the
-# dose ceiling ECO on it to its own. Each level then gets the whole sign-off
-# run, the project's own checks and its hand-off set. Every part runs, and
-# any fails the target. SIGNOFF_FLAGS=--record writes the figures of both
-# levels to runs/signoff.csv.
+# Every level from a clean build: release 1.0 to its GDS and views, the
+# dose ceiling ECO on it to its own, and the 165 MHz grade to its own. Each
+# level then gets the whole sign-off run, the project's own checks and its
+# hand-off set. Every part runs, and any fails the target.
+# SIGNOFF_FLAGS=--record writes the figures of every level to
+# runs/signoff.csv.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY  = build/signoff_summary.txt
 
@@ -301,9 +335,10 @@ define signoff-level
 	[ "$$(cat $(2).status)" = 0 ]
 endef
 
-signoff:
+signoff: prerequisites
 	$(MAKE) clean-flow
 	$(MAKE) eco views dose-max-synth dose-max-eco dose-max-views
+	$(MAKE) grade-eco grade-views
 	status=0; \
 	$(call signoff-level,gbr,$(SIGNOFF_SUMMARY)) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -311,6 +346,10 @@ signoff:
 	$(call signoff-level,gbr_dose_max,$(DOSE_MAX_VIEWS_SUMMARY)) || status=1; \
 	$(MAKE) dose-max-own-checks || status=1; \
 	$(MAKE) dose-max-handoff || status=1; \
+	$(call signoff-level,gbr_165,$(GRADE_VIEWS_SUMMARY)) || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) grade-pins || status=1; \
+	$(MAKE) grade-handoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -457,7 +496,7 @@ early: $(RESULTS)/3_place.def
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 
 check-floorplan: $(FLOORPLAN_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config $(FLOW_CONFIG) $(if $(FOOTPRINT_TCL),--pins $(FOOTPRINT_TCL)) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # The scan outputs leave the copy of the netlist that is proved, and the
@@ -567,4 +606,80 @@ ir-bumps: $(SRAM_VIEWS)
 	  --limit-pct $(IR_LIMIT_PCT) --timer '$(TIMER)' --work $(POWER_BUILD)/ir_bumps
 
 clean-flow:
-	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS)
+	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD)
+
+# ============================================================================
+# 165 MHz grade, release 1.2
+# ============================================================================
+
+# The function of release 1.1 (the patched copy) at 6.06 ns, synthesized
+# again and laid out by the whole flow in a build folder of its own. Pins,
+# pin order and outline are those of release 1.1. The grade's constraints
+# and settings stand beside the release's, which stay as they are.
+GRADE_BUILD  = build/gbr_165
+GRADE_FLOW   = $(GRADE_BUILD)/flow
+GRADE_CONFIG = flow/gbr_165.mk
+GRADE_MAKE   = $(MAKE) --no-print-directory FLOW_CONFIG=$(GRADE_CONFIG) FLOW_BUILD=$(GRADE_FLOW) \
+               RTL_FILES="$(DOSE_MAX_RTL)"
+
+.PHONY: grade-synth grade-place grade-cts grade-grt grade-route grade-finish grade-eco grade-place-def \
+        grade-bench grade-early grade-check-floorplan grade-own-checks grade-picture
+
+# Stages of the grade's layout, from the patched copy
+grade-synth grade-place grade-cts grade-grt grade-route grade-finish grade-eco: grade-%: dose-max-source
+	$(GRADE_MAKE) $*
+
+GRADE_PLACED         = $(GRADE_FLOW)/results/3_place.def
+GRADE_RESULTS        = $(GRADE_FLOW)/eco/results
+GRADE_FLOORPLAN_DEF ?= $(GRADE_PLACED)
+
+grade-place-def: dose-max-source
+	$(GRADE_MAKE) $(GRADE_PLACED)
+
+# The grade's bench runs the patched bench at 6.06 ns. Its constraints are
+# judged early, and its pins against release 1.1's, on the placed design.
+grade-bench: dose-max-source
+	signoff run signoff/gbr_165.toml --only lock,design,bench --out build/signoff/gbr_165_bench
+
+grade-early: grade-place-def
+	signoff run signoff/gbr_165.toml --early $(GRADE_PLACED) --out build/signoff/gbr_165_early
+
+grade-check-floorplan: dose-max-source
+	$(GRADE_MAKE) check-floorplan FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
+
+# The pin script is generated from release 1.1's final DEF and committed, so
+# that the grade builds without that layout. Once it is built, the script
+# is written again and must not change.
+.PHONY: grade-pins
+
+grade-pins: $(DOSE_MAX_RESULTS)/6_final.def
+	$(PYTHON) scripts/frozen_pins.py --def $< --out $(GRADE_BUILD)/gbr_165_pins.tcl --source "release 1.1"
+	diff -u flow/gbr_165_pins.tcl $(GRADE_BUILD)/gbr_165_pins.tcl
+
+# The own checks of the release, on the grade's final layout at its period
+GRADE_CHECKS = FINAL_RTL_FILES="$(DOSE_MAX_RTL)" LEVEL_DESIGN=designs/gbr_165.json \
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(GRADE_BUILD)/dft POWER_BUILD=$(GRADE_BUILD)/power \
+  FLOORPLAN_DEF=$(GRADE_RESULTS)/6_final.def
+
+grade-own-checks: dose-max-source
+	$(GRADE_MAKE) -k $(SIGNOFF_SCRIPTS) check-floorplan $(GRADE_CHECKS)
+
+# Views of release 1.2, from the grade's final layout. Its targets run in a
+# make that reads the grade's settings.
+GRADE_VIEWS           = $(GRADE_BUILD)/views
+GRADE_VIEWS_LAYOUT    = $(GRADE_RESULTS)/6_final
+GRADE_VIEWS_SIGNOFF   = build/signoff/gbr_165
+GRADE_VIEWS_SUMMARY   = $(GRADE_BUILD)/signoff_summary.txt
+GRADE_VIEWS_COMMITTED = views/gbr_165
+
+ifeq ($(FLOW_CONFIG),$(GRADE_CONFIG))
+$(eval $(call level-views,grade-,GRADE_VIEWS))
+else
+.PHONY: grade-views grade-handoff grade-release-views grade-view-timing
+
+grade-views grade-handoff grade-release-views grade-view-timing: dose-max-source
+	$(GRADE_MAKE) $@
+endif
+
+# Placement coloured by unit and the routed layout of the grade
+grade-picture: $(GRADE_BUILD)/gbr_165_place.png $(GRADE_BUILD)/gbr_165_final.png

@@ -35,10 +35,26 @@ def lef_pins(paths):
     return pins
 
 
+def frozen_pins(path):
+    """Layer, center and size in um of each pin of a pin placement script."""
+    pins = {}
+    pattern = re.compile(r"place_pin -pin_name \{(\S+)\} -layer (\S+)\s+-location \{(\S+) (\S+)\}"
+                         r" -pin_size \{(\S+) (\S+)\}")
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("place_pin"):
+            match = pattern.match(line)
+            if not match:
+                sys.exit(f"check_floorplan.py: unread line in {path}: {line}")
+            pins[match[1]] = (match[2], *(float(v) for v in match.groups()[2:]))
+    if not pins:
+        sys.exit(f"check_floorplan.py: no pins in {path}")
+    return pins
+
+
 def read_def(path):
     """Die, components, pins, nets, blockages and supply layers of a DEF file."""
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "supply_layers": set()}
+    design = {"components": {}, "pins": {}, "pin_shapes": {}, "nets": {}, "blockages": [], "supply_layers": set()}
     design["unit"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(v) for v in die.groups())
@@ -62,11 +78,12 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
         if not match:
             continue
-        layer = re.search(r"LAYER\s+(\S+)", entry)
+        layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         special = "+ SPECIAL" in entry
         design["pins"][match[1]] = (match[2], layer[1] if layer else None,
                                     tuple(int(v) for v in place.groups()) if place else None, special)
+        design["pin_shapes"][match[1]] = tuple(int(v) for v in layer.groups()[1:]) if layer else None
 
     for entry in section("NETS").split(";\n"):
         match = re.match(r"\s*-\s+(\S+)", entry)
@@ -105,6 +122,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pins", help="pin placement script that the pins must follow")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -230,6 +248,29 @@ def main():
         signal_layers.append(layer)
     report.add("pin edges", ", ".join(misplaced[:3]) or f"{len(signal_layers)} pins as planned",
                "s_axis west, m_dose east, rest south", not misplaced)
+
+    # A speed grade keeps every pin of the release at its place, layer and size
+    if args.pins:
+        wanted = frozen_pins(args.pins)
+        moved = []
+        for name, (_, layer, place, special) in design["pins"].items():
+            if special:
+                continue
+            shape = design["pin_shapes"][name]
+            if name not in wanted:
+                moved.append(f"{name} not in the script")
+            elif place is None or shape is None:
+                moved.append(f"{name} unplaced")
+            else:
+                center = (um(place[0] + (shape[0] + shape[2]) / 2), um(place[1] + (shape[1] + shape[3]) / 2))
+                size = (um(shape[2] - shape[0]), um(shape[3] - shape[1]))
+                if layer != wanted[name][0] or any(abs(a - b) > 0.0015 for a, b in
+                                                   zip(center + size, wanted[name][1:])):
+                    moved.append(f"{name} moved")
+        missing = sorted(set(wanted) - {n for n, p in design["pins"].items() if not p[3]})
+        moved += [f"{name} missing" for name in missing]
+        report.add("pin places", ", ".join(moved[:3]) or f"{len(wanted)} pins as in {Path(args.pins).name}",
+                   "place, layer and size of the release", not moved)
 
     # ------------------------------------------------------------------------
     # Layers

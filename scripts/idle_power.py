@@ -52,7 +52,7 @@ def simulate(args, root, work, name, top, extra):
     """The workload run of the netlist, and the figures that it prints."""
     sources = [str(path) for path in args.bench] + [str(Path(args.netlist).resolve())] + extra
     listing = work / f"{name}.f"
-    listing.write_text("\n".join(sources + ["+test=workload"]) + "\n")
+    listing.write_text("\n".join(sources + args.workload.split()) + "\n")
     command = args.simulator.format(top=top, list=listing)
     text = run(command, work / f"{name}.log", args.timeout, "simulator", "BENCH PASS", cwd=root)
     return {match[1]: int(match[2]) for line in text.splitlines()
@@ -165,6 +165,11 @@ def main():
     root = Path.cwd()
     bench = json.loads(Path(args.design).read_text())["bench"]
     args.bench = [Path(name).resolve() for name in bench["files"]]
+    # The design's own workload run, with its period where it names one
+    workloads = [entry for entry in bench["plusargs"] if entry.split()[0] == "+test=workload"]
+    if len(workloads) != 1:
+        fail(f"{args.design} lists {len(workloads)} workload runs, not one")
+    args.workload = workloads[0]
     for path in [Path(name) for name in [args.netlist, args.def_file, args.sdc, args.rc]
                  + args.lef + args.lib + ([spef] if spef else [])] + args.bench:
         if not path.is_file():

@@ -297,6 +297,7 @@ def main():
     parser.add_argument("--reach-libs", nargs="+", required=True, help="cell and SRAM Liberty of one corner")
     parser.add_argument("--signoff", required=True, help="sign-off timing folder, with one folder a mode")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--clk-period-ns", type=float, default=7.27, help="functional period of clk")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
@@ -356,7 +357,8 @@ def main():
                 continue
 
             # Top in a session of the model's own
-            environment = dict(os.environ, STEP="top", MODE=mode, LEF_FILES=" ".join(args.lef + [str(block_lef)]),
+            environment = dict(os.environ, STEP="top", MODE=mode, CLK_PERIOD_NS=str(args.clk_period_ns),
+                               LEF_FILES=" ".join(args.lef + [str(block_lef)]),
                                LIB_FILES=f"{cell_lib} {model_file}", NETLIST_FILE=str(netlist), TOP=TOP)
             log = f"{mode}_{corner}"
             model = {}

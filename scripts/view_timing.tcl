@@ -30,7 +30,7 @@ if {$::env(STEP) eq "reach"} {
 # MODE is func or shift, whose model the session reads
 set shift [expr {$::env(MODE) eq "shift"}]
 
-create_clock -name clk     -period [expr {$shift ? 40.0 : 7.27}] [get_ports clk]
+create_clock -name clk     -period [expr {$shift ? 40.0 : $::env(CLK_PERIOD_NS)}] [get_ports clk]
 create_clock -name cfg_clk -period [expr {$shift ? 40.0 : 20.0}] [get_ports cfg_clk]
 
 # The top has no tree of its own, so the block's pins see the clocks through
