@@ -208,7 +208,10 @@ ECO_RESULTS  = $(ECO_BUILD)/results
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/reports/timing/func.summary.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/corner_parasitics.tcl $(REPAIR_SETTINGS_TCL) $(SRAM_VIEWS)
+# A level may start the ECO from a layout that an earlier stage mended
+ECO_START ?= $(RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) flow/eco.tcl flow/corner_parasitics.tcl $(REPAIR_SETTINGS_TCL) $(SRAM_VIEWS)
 	mkdir -p $(ECO_RESULTS)
 	$(call run-pnr-wide,flow/eco.tcl,ROUTED_DB=$< ECO_RESULTS=$(ECO_RESULTS)) \
 	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
@@ -485,6 +488,17 @@ $(DOSE_MAX_BUILD)/gbr_dose_max.png: $(DOSE_MAX_RESULTS)/6_final.def flow/picture
 	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
+# The ECO's cells highlighted on release 1.1, routing hidden
+.PHONY: dose-max-eco-picture
+
+dose-max-eco-picture: $(DOSE_MAX_BUILD)/gbr_dose_max_eco.png
+
+$(DOSE_MAX_BUILD)/gbr_dose_max_eco.png: $(DOSE_MAX_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< START_DEF_FILE=$(word 2,$^) IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_eco.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep '^picture_eco:' $@.log
+
 $(FLOW_BUILD)/gbr_final.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
@@ -629,6 +643,14 @@ GRADE_MAKE   = $(MAKE) --no-print-directory FLOW_CONFIG=$(GRADE_CONFIG) FLOW_BUI
 grade-synth grade-place grade-cts grade-grt grade-route grade-finish grade-eco: grade-%: dose-max-source
 	$(GRADE_MAKE) $*
 
+# Cells whose pins the router reaches with a wire that sign-off's rule check
+# fails are mirrored in place on the routed layout, ahead of the ECO
+$(GRADE_FLOW)/eco/pin_access/6_final.odb: $(GRADE_FLOW)/results/6_final.odb flow/pin_access.tcl $(GRADE_CONFIG) $(SRAM_VIEWS)
+	mkdir -p $(@D)
+	$(call run-pnr-wide,flow/pin_access.tcl,ROUTED_DB=$< PIN_ACCESS_DIR=$(@D) PIN_ACCESS_DB=$@) > $(@D)/pin_access.log 2>&1 \
+	  || { tail -20 $(@D)/pin_access.log; exit 1; }
+	grep '^pin_access:' $(@D)/pin_access.log
+
 GRADE_PLACED         = $(GRADE_FLOW)/results/3_place.def
 GRADE_RESULTS        = $(GRADE_FLOW)/eco/results
 GRADE_FLOORPLAN_DEF ?= $(GRADE_PLACED)
@@ -662,7 +684,7 @@ GRADE_CHECKS = FINAL_RTL_FILES="$(DOSE_MAX_RTL)" LEVEL_DESIGN=designs/gbr_165.js
   FLOORPLAN_DEF=$(GRADE_RESULTS)/6_final.def
 
 grade-own-checks: dose-max-source
-	$(GRADE_MAKE) -k $(SIGNOFF_SCRIPTS) check-floorplan $(GRADE_CHECKS)
+	$(GRADE_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) grade-view-timing check-floorplan $(GRADE_CHECKS)
 
 # Views of release 1.2, from the grade's final layout. Its targets run in a
 # make that reads the grade's settings.
@@ -683,3 +705,14 @@ endif
 
 # Placement coloured by unit and the routed layout of the grade
 grade-picture: $(GRADE_BUILD)/gbr_165_place.png $(GRADE_BUILD)/gbr_165_final.png
+
+$(GRADE_BUILD)/gbr_165_place.png: $(GRADE_PLACED) flow/picture_units.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_units.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep '^picture_units:' $@.log
+
+$(GRADE_BUILD)/gbr_165_final.png: $(GRADE_RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
