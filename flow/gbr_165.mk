@@ -46,3 +46,16 @@ export CLK_PERIOD_NS = 6.06
 # The detailed router takes one thread, so that no order of threads can
 # move a wire between builds. It costs about 35 s against eight threads.
 ROUTE_THREADS = 1
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The router reaches the Q pin of u_band_writer.row[1] along the row from
+# the inverter that abuts it and patches the corner, which leaves a Metal1
+# notch that sign-off's rule check counts as a spacing fault and the
+# router's own check passes (run G1). The inverter is mirrored in place on
+# the routed layout, so that its input faces the pin and the wire runs
+# straight; the ECO then starts from that layout.
+export MIRRORED_CELLS = rebuffer9270:u_band_writer.row\[1\]
+ECO_START = $(FLOW_BUILD)/eco/pin_access/6_final.odb
