@@ -680,11 +680,15 @@ grade-pins: $(DOSE_MAX_RESULTS)/6_final.def
 
 # The own checks of the release, on the grade's final layout at its period
 GRADE_CHECKS = FINAL_RTL_FILES="$(DOSE_MAX_RTL)" LEVEL_DESIGN=designs/gbr_165.json \
-  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(GRADE_BUILD)/dft POWER_BUILD=$(GRADE_BUILD)/power \
-  FLOORPLAN_DEF=$(GRADE_RESULTS)/6_final.def
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(GRADE_BUILD)/dft POWER_BUILD=$(GRADE_BUILD)/power
 
+# The floorplan check runs in a make of its own, since the stock flow reads
+# FLOORPLAN_DEF too and would take it for a floorplan to start from.
 grade-own-checks: dose-max-source
-	$(GRADE_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) grade-view-timing check-floorplan $(GRADE_CHECKS)
+	status=0; \
+	$(GRADE_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) grade-view-timing $(GRADE_CHECKS) || status=1; \
+	$(GRADE_MAKE) check-floorplan FLOORPLAN_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
+	exit $$status
 
 # Views of release 1.2, from the grade's final layout. Its targets run in a
 # make that reads the grade's settings.
