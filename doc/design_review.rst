@@ -268,3 +268,79 @@ fixed for both releases.
      - GDS and SPEF carried their write date, so a rebuild could not be compared by checksum (28c5dcd5... against 9a2d739e... for one layout).
      - The SPEF is written without a date and the GDS without timestamps, and the manifest marks which files a rebuild of the same layout reproduces byte for byte.
      - run V2 (two builds with equal checksums); run S4
+
+7 Review of the 165 MHz grade
+=============================
+
+The plan of the 165 MHz grade (specification, section 12) was reviewed
+against the requirements and release 1.1 by working concrete cases through
+it. The function, the register-port crossing at the new clock ratio, the
+reset lengths, the SRAM read lead, the idle ratio and the IR scaling held in
+every case worked. The findings below concern how the grade is built and
+what it keeps of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 33 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The release flow gives each interface an edge and lets the pin placer choose the slots on the global placement. A netlist synthesized again places differently, so pins such as ``s_axis_tdata[0]`` or ``cfg_clk`` move along their edge, and the LEF no longer replaces release 1.1's.
+     - Every signal pin is placed from a script generated from release 1.1's final DEF, and the pin placer is not run (spec 12.1).
+     - grade's frozen check (pins, pin order, outline); floorplan check's pin places; fault "pin moved"; LEF size and pins compared with release 1.1's (run G1)
+   * - G2
+     - serious
+     - The 137.5 MHz netlist filled 53.8% of the frozen core and 55.2% placed, and the floorplan check allows 54 +- 2% at placement. A shorter period and its repair may leave that window, so either the check fails or the window is widened.
+     - A trial at 6.06 ns measures cells, area and utilization first; the window stays as it is and the grade must place, route and close in it (spec 12.3).
+     - run T1 (55.5% placed); floorplan check on the grade's placement; global route without overflow (run G1)
+   * - G3
+     - serious
+     - The rebuilt checks compare only LEF and Liberty within 1%, and the record check 2% of the period, so a change to a shared constraint or script would move the released layouts unseen.
+     - The grade has its own constraints and settings file, which includes the release's; the release's files are unchanged. Where a shared file changed (the tools' synthesis script and make include, the Makefile), the rebuilt release netlists and placements are compared by checksum.
+     - run S6: netlists and placed DEFs of releases 1.0 and 1.1 equal to those of run S5
+   * - G4
+     - minor
+     - The chip balances to the block's mean ``clk`` arrival at the port registers (2.430 ns at slow for release 1.1). A new tree moves it, and a chip still balanced for release 1.1 would lose the difference on the ``s_axis_`` inputs.
+     - Drop-in holds for footprint and pins only; the integration notes give the grade's own models and mean arrival.
+     - integration notes, section 11; view timing check of the grade's models
+   * - G5
+     - minor
+     - The plan gave 2.76 and 3.16 ns inside the block for inputs and outputs, leaving out the 0.22 ns setup uncertainty.
+     - 2.54 ns for inputs and 2.94 ns for outputs inside the block, after the uncertainty.
+     - grade's sdc and slack checks at the ports (run G1)
+
+8 Findings of the release 1.1 review
+====================================
+
+A reading of release 1.1 and a clean build of its commit found the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - g1
+     - The ECO level's ``cells_resized`` goal had no bound, so a released cell resized by the repair stage would pass although the ECO is specified as additions only.
+     - Bounded at 0, as measured (spec 11.4).
+     - ECO level's goals check (run S6)
+   * - g2
+     - The picture of release 1.1 shows every routed layer, so the ECO's cells cannot be told from the released logic.
+     - A picture of release 1.1 with the ECO's cells highlighted and routing hidden; for the grade, a placement picture coloured by unit and the routed picture.
+     - ``make dose-max-eco-picture``, ``make grade-picture`` (run G1)
+   * - g3
+     - A clean ``make signoff`` on a machine without pytest stopped after the whole release 1.0 layout, at the patched copy's model tests.
+     - ``make prerequisites`` checks the commands, Python packages and kit files before the first stage, and ``make signoff`` and ``make check`` run it first.
+     - ``make prerequisites`` (seen to fail with a missing command and package)
+   * - g4
+     - The detailed router laid two nets differently in one of four clean builds of release 1.0 at the same thread count, so GDS and SPEF repeat per layout, not per commit.
+     - The grade routes on one thread (spec 12.6). The released levels keep their routing.
+     - run D1: grade builds at one and eight threads, equal by checksum

@@ -268,3 +268,49 @@ of the doses.
 - An offset in the stored running counts cannot be seen at the outputs,
   because the lanes use only their differences.
 - The SRAMs have no test access of their own (section 8).
+
+11 165 MHz grade
+================
+
+Release 1.2 adds a grade of release 1.1 at 165 MHz (6.06 ns), level
+``gbr_165``, with the same function, registers, cycle behaviour and port
+protocol. It is a drop-in for the footprint: the outline, every pin's
+place, layer and shape, and the supply pins of its LEF equal release 1.1's
+(compared pin by pin in run G1). The timing at the chip is the grade's own.
+Its views are built by ``make grade-views`` and ``make grade-handoff`` into
+build/gbr_165/views/, with a manifest of their own, and its LEF and four
+timing models are committed in views/gbr_165/. The models are read at a top
+with ``clk`` at 6.06 ns.
+
+The budgets outside the block are those of release 1.1 (3.3 ns on
+``s_axis_``, 2.9 ns on ``m_dose_``, 10 ns on ``cfg_``), so the block keeps
+2.54 ns of setup for its inputs and 2.94 ns of clock-to-output for its
+outputs after the 0.22 ns uncertainty. The grade's tree gives another mean
+arrival at the port registers, and the chip balances to the figures in the
+following table (sign-off, run G1), not to release 1.1's.
+
+==============  ============  ============  ============
+Clock           Slow (ns)     Typical (ns)  Fast (ns)
+==============  ============  ============  ============
+``clk``         2.390         1.507         1.023
+``cfg_clk``     0.362         0.237         0.165
+==============  ============  ============  ============
+
+The early branch leads the leaf registers by about 1.0 ns, and the stop
+register by 0.39 ns at the slow corner, within 0.5 ns of the mean. The
+insertion delay at the latest leaf register is 2.511 ns at the slow corner
+(own check), against 2.554 ns in release 1.1.
+
+Power at the typical corner, from the ``workload`` run at 6.06 ns, is
+104.1 mW, of which 45.1 mW in the SRAMs, against 88.7 mW for release 1.1
+at 7.27 ns. The static IR drop is 0.14% on VDD and 0.13% on VSS fed at the
+pins, and 0.19% and 0.18% from the bump grid of section 4 (run G1b). The
+grade's dose rate at full load is 816.8 million doses a second (99% of the
+formula, five doses a beat, 165 MHz).
+
+The figures of the grade in sections 1 to 10 that differ from release
+1.1's are collected in the README's target table: setup and hold slack,
+insertion delay (2.511 ns at the latest leaf), idle ratio (6.9%), cells and
+power. Sections 3, 6, 7, 8 and 9 hold for the grade unchanged, except that
+its scan chains hold 548 to 549 flops each on ``clk`` as in release 1.1 but
+in the grade's own order (build/gbr_165/flow/results/scan_chains.txt).

@@ -41,6 +41,10 @@ V2     57dd6aa  5      views       --         --        --        --           -
 X1     9909d80  5      ECO 1.1     +0.567     0         +0.070    --           0    619,953     x1_dose_max_eco.rst
 S4     084c8ab  5      sign-off    +0.917     0         +0.081    --           0    620,004     s4_release_1_1.rst
 S5     084c8ab  5      release     +0.917     0         +0.081    --           0    620,004     s4_release_1_1.rst
+T1     f919f0a  5      placement   −1.860     −16.1     −0.728    --           --   591,866     t1_grade_trial.rst
+G1     f919f0a  5      sign-off    +0.267     0         +0.028    0            0    622,356     g1_grade_layout.rst
+D1     f919f0a  5      repeats     --         --        --        0            --   --          d1_repeatable_route.rst
+G1b    bd58e7e  5      sign-off    +0.267     0         +0.028    0            0    622,356     g1_grade_layout.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -58,4 +62,10 @@ incrementally, so no overflow figure applies. X1 is the first trial of the
 ECO script, judged by a whole sign-off run of the ECO level; S4 and S5 are
 clean runs of the committed script, whose release 1.0 level gave the
 figures of S3 again. V2 rebuilt the views of release 1.0 three times.
+
+From T1 on, the rows give the 165 MHz grade (``gbr_165``) at 6.06 ns, a
+new synthesis and layout of release 1.1's function in its outline. T1 is
+the trial placement with the release's settings; G1 the first whole layout
+and sign-off, which failed one routing item; D1 compares repeated builds by
+checksum; G1b the layout with the pin-access stage, whose sign-off passed.
 

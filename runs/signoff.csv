@@ -18,6 +18,25 @@ gbr,setup_slack_ns,0.913436
 gbr,synth_cells,33621
 gbr,timed_endpoints,19286
 gbr,wire_length_um,2.69858e+06
+gbr_165,bench_full_end_ns,54728
+gbr_165,bench_full_start_ns,19513
+gbr_165,bench_idle_end_ns,68281
+gbr_165,bench_idle_start_ns,65281
+gbr_165,bench_skid_beats,2
+gbr_165,bench_throughput_pct,99
+gbr_165,cell_area_um2,622356
+gbr_165,core_area_um2,1.99239e+06
+gbr_165,die_area_um2,2.05359e+06
+gbr_165,excepted_endpoints,2617
+gbr_165,exceptions,12
+gbr_165,hold_slack_ns,0.028471
+gbr_165,max_delays_ns,6.06
+gbr_165,period_ns,6.06
+gbr_165,power_mw,104.145
+gbr_165,setup_slack_ns,0.266592
+gbr_165,synth_cells,34391
+gbr_165,timed_endpoints,19334
+gbr_165,wire_length_um,2.56596e+06
 gbr_dose_max,bench_full_end_ns,65168
 gbr_dose_max,bench_full_start_ns,22922
 gbr_dose_max,bench_idle_end_ns,80764
