@@ -66,3 +66,49 @@ D2 at 1,480 to 1,640 um and ``m_dose_data`` at 1,620 to 1,660 um (10th to
 
 The LEF of the grade has release 1.1's size and all 209 pins, signal and
 supply, with the same layers and rectangles.
+
+Figures of G1b
+==============
+
+Run G1b gave **SIGNOFF PASS** at level ``gbr_165``: 32 checks passed, levels
+and record not applicable (the record check wrote the figures). Every own
+check passed on the layout. The slack of each mode and corner is given
+below, with the worst path of each.
+
+=====  ======  ==========  =========================================================  ==========  =========================================================
+Mode   Corner  Setup (ns)  Worst setup path                                           Hold (ns)   Worst hold path
+=====  ======  ==========  =========================================================  ==========  =========================================================
+func   slow    +0.267      ``s_axis_tvalid`` to ``u_stream_in.entry[0][4]``           +0.209      ``u_band_store.wr_counts[42]`` to the odd counts' ``A_DIN``
+func   typ     +1.136      same                                                       +0.100      ``u_band_writer.hold`` to ``u_footprint_gen.op_valid``
+func   fast    +1.652      same                                                       +0.028      same
+shift  slow    +1.155      ``u_cfg_port.hold_address_q[4]`` to ``read_hold_q[0]``      +0.214      scan link ``u_band_store.wr_words[224]`` to ``bc_words[225]``
+shift  typ     +3.198      same                                                       +0.100      ``u_band_writer.hold`` to ``u_footprint_gen.op_valid``
+shift  fast    +4.287      same                                                       +0.028      same
+=====  ======  ==========  =========================================================  ==========  =========================================================
+
+The worst setup path is an input: ``s_axis_tvalid`` has 2.54 ns inside the
+block after its 3.3 ns budget and the uncertainty, and reaches the stream
+input's entry enables. The worst hold path starts at the writer's hold
+register, a stall source on the early branch that leads the leaf registers,
+and ends at the generator's operand valid.
+
+===========================================  ===============  ===============
+Figure                                       Release 1.1      Grade (G1b)
+===========================================  ===============  ===============
+Logic cells                                  31,896           32,724
+Placed cells, final                          39,833           40,160
+Utilization, placement / final               55.2% / 56.9%    55.5% / 57.1%
+Insertion delay, latest leaf (own check)     2.554 ns         2.511 ns
+Mean ``clk`` arrival at port registers,      2.430 / 1.556 /  2.390 / 1.507 /
+slow / typ / fast                            1.074 ns         1.023 ns
+Port registers from the mean, slow           0.321 ns         0.394 ns
+Idle / full-load cell power                  7.4%             6.9% (4.06 /
+                                                              58.65 mW)
+Power at typical, ``workload``               88.7 mW          104.1 mW
+IR drop, pins / bumps (VDD)                  0.11% / 0.15%    0.14% / 0.19%
+Throughput, skid                             99%, 2 beats     99%, 2 beats
+Dose rate at full load                       680.6 M/s        816.8 M/s
+===========================================  ===============  ===============
+
+The dose rate is the throughput (99% of the formula) times five doses a
+beat times the clock.

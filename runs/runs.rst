@@ -45,6 +45,8 @@ T1     f919f0a  5      placement   −1.860     −16.1     −0.728    --      
 G1     f919f0a  5      sign-off    +0.267     0         +0.028    0            0    622,356     g1_grade_layout.rst
 D1     f919f0a  5      repeats     --         --        --        0            --   --          d1_repeatable_route.rst
 G1b    bd58e7e  5      sign-off    +0.267     0         +0.028    0            0    622,356     g1_grade_layout.rst
+S6     f2e245a  5      sign-off    +0.267     0         +0.028    0            0    622,356     s6_release_1_2.rst
+S7     f2e245a  5      release     +0.267     0         +0.028    0            0    622,356     s6_release_1_2.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -68,4 +70,7 @@ new synthesis and layout of release 1.1's function in its outline. T1 is
 the trial placement with the release's settings; G1 the first whole layout
 and sign-off, which failed one routing item; D1 compares repeated builds by
 checksum; G1b the layout with the pin-access stage, whose sign-off passed.
+S6 and S7 are the clean sign-off and the release runs of all three levels
+at the release 1.2 commit; their rows give the grade, whose layout equals
+G1b's, while releases 1.0 and 1.1 gave the figures of S5 again.
 

@@ -40,8 +40,9 @@ the dose ceiling) stays buildable as well.
 ## Targets of the 165 MHz grade
 
 The figures below are those of the sign-off command on the final layout of
-the 165 MHz grade (level `gbr_165`, run G1b, commit bd58e7e), unless a
-project check is named. They are at the slow corner (1.08 V, 125 C) unless stated.
+the 165 MHz grade (level `gbr_165`, run G1b, commit bd58e7e, rebuilt byte
+for byte by run S6 of the release commit), unless a project check is
+named. They are at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,13 +67,16 @@ project check is named. They are at the slow corner (1.08 V, 125 C) unless state
 
 ## Status
 
-Release 1.2 is the commit that adds the 165 MHz grade. Run G1b gave
-**SIGNOFF PASS** at level `gbr_165` (32 checks passed, lock included; levels
-and record not applicable), and every own check passed on its layout:
-scan shift, four-state, insertion delay, idle power, IR from bumps, final
-equivalence, view timing and the floorplan check with release 1.1's pin
-places. The records are runs/t1_grade_trial.rst, runs/g1_grade_layout.rst
-and runs/d1_repeatable_route.rst. Nothing is pending.
+Release 1.2 is commit f2e245a. Run S6, a clean `make signoff` of that
+commit from a fresh checkout, gave **SIGNOFF PASS** at all three levels
+(`gbr` 32 checks, `gbr_dose_max` 33, `gbr_165` 33, lock and record
+included), and every own check passed on each layout. Run S7, `signoff run
+... --release` of each configuration on S6's build, gave **SIGNOFF PASS**
+at all three, with every planted fault caught (7 of 7 at `gbr`, 3 of 3 at
+`gbr_dose_max`, 2 of 2 at `gbr_165`). The grade's layout in S6 equals that
+of run G1b byte for byte. The records are runs/t1_grade_trial.rst,
+runs/g1_grade_layout.rst, runs/d1_repeatable_route.rst and
+runs/s6_release_1_2.rst. Nothing is pending.
 
 Release 1.1 is commit 3f1954e and release 1.0 commit 20f5b1f. The same
 checkout rebuilds both: `make eco views` builds release 1.0 (level `gbr`),
@@ -82,8 +86,9 @@ and `make dose-max-eco dose-max-views` builds release 1.1 on it (level
 The grade has its own constraints (constraints/gbr_165.sdc) and settings
 (flow/gbr_165.mk, which includes the release's), so no constraint, flow
 script or setting of the released layouts changed. The tools' synthesis
-script and make include and the Makefile did change, and the release 1.0
-netlist rebuilt with them equals run S5's by checksum.
+script and make include and the Makefile did change; in run S6 the rebuilt
+netlists, placed, routed and final databases and final DEFs of releases 1.0
+and 1.1 equal those of run S5 by checksum.
 
 Closed in release 1.2: the 165 MHz grade at every limit of its own, with
 release 1.1's pins placed from its final DEF, a trial at 6.06 ns that kept
