@@ -720,3 +720,32 @@ $(GRADE_BUILD)/gbr_165_final.png: $(GRADE_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
+
+# ============================================================================
+# Spare cells and the metal-only change, release 1.3
+# ============================================================================
+
+# The flag's sources are the patched copy of release 1.1 with a third set of
+# patches from eco/clamped/ on top. Its test cases are generated again from
+# its model.
+METAL_BUILD   = build/gbr_165_metal
+METAL_SOURCE  = $(METAL_BUILD)/source
+METAL_PATCHES = $(DOSE_MAX_PATCHES) $(sort $(wildcard eco/clamped/*.patch))
+METAL_RTL     = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+
+.PHONY: metal-source metal-bench
+
+metal-source: $(METAL_SOURCE)/patches.txt
+
+$(METAL_SOURCE)/patches.txt: $(METAL_PATCHES) $(DOSE_MAX_INPUTS)
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model tests $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(METAL_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(METAL_SOURCE) && $(PYTHON) tests/cases/gen_cases.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(METAL_SOURCE)/tests/test_model.py
+	printf '%s\n' $(METAL_PATCHES) > $@
+
+metal-bench: metal-source
+	signoff run signoff/gbr_165_metal.toml --only lock,design,bench --out build/signoff/gbr_165_metal_bench

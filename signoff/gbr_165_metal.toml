@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# gbr_165_metal.toml    Sign-off of the metal-only change
+# ---------------------------------------------------------------------------
+
+include = "signoff/gbr_165_metal.limits.toml"
+design  = "designs/gbr_165_metal.json"
+[[mode]]
+name = "func"
+sdc  = ["constraints/gbr_165_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gbr_165_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.state_q[2]", "u_regs.acknowledge_q", "u_regs.running_q"]
+reason = "request and acknowledge levels and the core's running status, each through a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.hold_write_q", "u_cfg_port.hold_address_q", "u_cfg_port.hold_wdata_q"]
+reason = "holding registers of the register port, stable while the core sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold_q"]
+reason = "read data holding register of the core, stable while the register port sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "cfg_rst_n"]
+reason = "each reset is released through a two-stage synchronizer of every clock that it resets"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload,period_ns=6.06"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
