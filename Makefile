@@ -124,7 +124,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(REPORTS)/floorplan.txt $(FL
 # ============================================================================
 
 PLACE_HOOKS = flow/channel_registers.tcl flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl \
-              flow/port_diodes.tcl $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)
+              flow/port_diodes.tcl $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(PLACE_SOURCED_TCL)
 
 place: $(RESULTS)/3_place.def $(REPORTS)/timing/func.summary.txt
 
@@ -749,3 +749,83 @@ $(METAL_SOURCE)/patches.txt: $(METAL_PATCHES) $(DOSE_MAX_INPUTS)
 
 metal-bench: metal-source
 	signoff run signoff/gbr_165_metal.toml --only lock,design,bench --out build/signoff/gbr_165_metal_bench
+
+# The grade of release 1.2 laid out again with spare cells, the base of the
+# metal-only change, in a build folder of its own from the same sources
+SPARE_BUILD  = build/gbr_165_spare
+SPARE_FLOW   = $(SPARE_BUILD)/flow
+SPARE_CONFIG = flow/gbr_165_spare.mk
+SPARE_MAKE   = $(MAKE) --no-print-directory FLOW_CONFIG=$(SPARE_CONFIG) FLOW_BUILD=$(SPARE_FLOW) \
+               RTL_FILES="$(DOSE_MAX_RTL)"
+
+.PHONY: spare-synth spare-place spare-cts spare-grt spare-route spare-finish spare-eco spare-place-def
+
+spare-synth spare-place spare-cts spare-grt spare-route spare-finish spare-eco: spare-%: dose-max-source
+	$(SPARE_MAKE) $*
+
+SPARE_PLACED  = $(SPARE_FLOW)/results/3_place.def
+SPARE_RESULTS = $(SPARE_FLOW)/eco/results
+
+spare-place-def: dose-max-source
+	$(SPARE_MAKE) $(SPARE_PLACED)
+
+# The metal-only change on the base's final layout. Its stages run in a make
+# that reads the base's settings.
+METAL_ECO      = $(METAL_BUILD)/eco
+METAL_RESULTS  = $(METAL_ECO)/results
+METAL_START    = $(SPARE_RESULTS)/6_final
+METAL_ECO_MAP  = flow/metal_eco_map.txt
+METAL_TOP_LAYER ?= Metal4
+METAL_MAKE     = $(SPARE_MAKE)
+
+.PHONY: metal-eco metal-synth
+
+metal-eco: metal-source
+	$(METAL_MAKE) $(METAL_RESULTS)/6_final.gds $(METAL_ECO)/reports/timing/func.summary.txt
+
+# The patched RTL, synthesized with the grade's settings, is the reference
+# of the change's equivalence
+METAL_SYNTH = $(METAL_BUILD)/synth/gbr.v
+
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_SYNTH): $(METAL_SOURCE)/patches.txt tools/synth.tcl constraints/gbr_165.sdc
+	$(call run-synth,$(METAL_BUILD)/synth,$(LANES),$(METAL_RTL),constraints/gbr_165.sdc)
+
+# Spare pins connected by the map, the changed nets left without wires
+$(METAL_RESULTS)/metal_1_patched.def: $(METAL_START).odb $(METAL_ECO_MAP) flow/metal_eco.tcl
+	mkdir -p $(@D)
+	$(call run-pnr,flow/metal_eco.tcl,START_DB=$< METAL_ECO_MAP=$(METAL_ECO_MAP) METAL_ECO_DEF=$@ \
+	  METAL_ECO_NETS=$(@D)/metal_nets.txt METAL_ECO_USED=$(@D)/spares_used.txt) > $(@D)/metal_eco.log 2>&1 \
+	  || { tail -20 $(@D)/metal_eco.log; exit 1; }
+	grep '^metal_eco:' $(@D)/metal_eco.log
+
+# The changed nets routed with every other wire held, and spliced back
+$(METAL_RESULTS)/metal_2_routed.def: $(METAL_RESULTS)/metal_1_patched.def flow/metal_route.tcl
+	$(call run-pnr-wide,flow/metal_route.tcl,LAYOUT_LEFS="$(LAYOUT_LEFS)" METAL_ECO_DEF=$< \
+	  METAL_ECO_NETS=$(@D)/metal_nets.txt METAL_ECO_TOP_LAYER=$(METAL_TOP_LAYER) \
+	  METAL_ECO_DRC=$(@D)/metal_route_drc.rpt METAL_ROUTED_DEF=$@) > $(@D)/metal_route.log 2>&1 \
+	  || { tail -20 $(@D)/metal_route.log; exit 1; }
+	grep '^metal_route:' $(@D)/metal_route.log
+
+$(METAL_RESULTS)/metal_3_spliced.def: $(METAL_RESULTS)/metal_1_patched.def $(METAL_RESULTS)/metal_2_routed.def flow/splice_def.py
+	$(PYTHON) flow/splice_def.py --layout $< --routed $(METAL_RESULTS)/metal_2_routed.def \
+	  --nets $(@D)/metal_nets.txt --out $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/metal_3_spliced.def flow/metal_load.tcl
+	$(call run-pnr,flow/metal_load.tcl,LAYOUT_LEFS="$(LAYOUT_LEFS)" METAL_SPLICED_DEF=$< METAL_FILL_DB=$@) \
+	  > $(@D)/metal_load.log 2>&1 || { tail -20 $(@D)/metal_load.log; exit 1; }
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_fill.odb
+	$(call run-eco-stage,do-6_report,$(METAL_ECO),$(METAL_RESULTS))
+
+$(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.spef: $(METAL_RESULTS)/6_final.def ;
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def flow/rewrite_gds.py
+	$(call run-eco-stage,do-gds,$(METAL_ECO),$(METAL_RESULTS))
+	$(PYTHON) flow/rewrite_gds.py $@
+
+$(METAL_ECO)/reports/timing/func.summary.txt: $(METAL_RESULTS)/6_final.odb flow/report_timing.tcl
+	mkdir -p $(@D)
+	$(call stage-reports,$<,$(METAL_ECO)/reports/timing,CLOCK_TREE=1 PARASITICS=corners)

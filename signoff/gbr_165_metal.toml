@@ -4,6 +4,29 @@
 
 include = "signoff/gbr_165_metal.limits.toml"
 design  = "designs/gbr_165_metal.json"
+
+[files]
+synth = "build/gbr_165_metal/synth/gbr.v"
+def   = "build/gbr_165_metal/eco/results/6_final.def"
+gds   = "build/gbr_165_metal/eco/results/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Start of the change
+# ---------------------------------------------------------------------------
+
+# The change only connects spare cells of the base, so every base layer,
+# every cell's place and the upper two metals with their vias stay as the
+# base's final layout has them.
+[frozen]
+start  = "build/gbr_165_spare/flow/eco/results/6_final.def"
+keep   = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
+reason = "a metal-only change: the masks of Metal1 to Metal4 and Via1 to Via3 are made again, and nothing below or above them changes"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/gbr_165_func.sdc"]
@@ -67,3 +90,28 @@ workload = "test=workload,period_ns=6.06"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 
+# ---------------------------------------------------------------------------
+# Goals of the change
+# ---------------------------------------------------------------------------
+
+# Bounds derived in the specification from the spare map: no cell changes,
+# and only the nets that gain or lose a pin and the new nets are routed
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 33
