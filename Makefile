@@ -796,6 +796,7 @@ $(METAL_SYNTH): $(METAL_SOURCE)/patches.txt tools/synth.tcl constraints/gbr_165.
 $(METAL_RESULTS)/metal_1_patched.def: $(METAL_START).odb $(METAL_ECO_MAP) flow/metal_eco.tcl
 	mkdir -p $(@D)
 	$(call run-pnr,flow/metal_eco.tcl,START_DB=$< METAL_ECO_MAP=$(METAL_ECO_MAP) METAL_ECO_DEF=$@ \
+	  METAL_ECO_FANOUT=8 METAL_ECO_HELD_LAYERS="Metal5 TopMetal1 TopMetal2" \
 	  METAL_ECO_NETS=$(@D)/metal_nets.txt METAL_ECO_USED=$(@D)/spares_used.txt) > $(@D)/metal_eco.log 2>&1 \
 	  || { tail -20 $(@D)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(@D)/metal_eco.log
@@ -829,3 +830,78 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def flow/rewrite_gds.py
 $(METAL_ECO)/reports/timing/func.summary.txt: $(METAL_RESULTS)/6_final.odb flow/report_timing.tcl
 	mkdir -p $(@D)
 	$(call stage-reports,$<,$(METAL_ECO)/reports/timing,CLOCK_TREE=1 PARASITICS=corners)
+
+# ----------------------------------------------------------------------------
+# Spare check, own checks and views of the two levels
+# ----------------------------------------------------------------------------
+
+# The spare check compares the islands with the insertion list and measures
+# their reach round the SRAMs. Spares that the change uses keep their kind
+# and place, and their wiring is the change's.
+SPARE_DISTANCE_UM ?= 145
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --list $(SPARE_FLOW)/results/spare_cells.txt \
+  --chains $(SPARE_FLOW)/results/scan_chains.txt --distance-um $(SPARE_DISTANCE_UM)
+SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/6_final.def
+
+.PHONY: spare-check spare-check-placed spare-bench spare-early spare-check-floorplan spare-own-checks \
+        metal-spare-check metal-own-checks
+
+spare-check:
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF)
+
+spare-check-placed: spare-place-def
+	$(SPARE_CHECK) --def $(SPARE_PLACED)
+
+metal-spare-check:
+	$(SPARE_CHECK) --def $(METAL_RESULTS)/6_final.def --used-file $(METAL_RESULTS)/spares_used.txt
+
+# Bench, early sign-off and floorplan check of the base on its placement
+SPARE_FLOORPLAN_DEF ?= $(SPARE_PLACED)
+
+spare-bench: dose-max-source
+	signoff run signoff/gbr_165_spare.toml --only lock,design,bench --out build/signoff/gbr_165_spare_bench
+
+spare-early: spare-place-def
+	signoff run signoff/gbr_165_spare.toml --early $(SPARE_PLACED) --out build/signoff/gbr_165_spare_early
+
+spare-check-floorplan: dose-max-source
+	$(SPARE_MAKE) check-floorplan FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF)
+
+# The own checks of the release on each level's final layout and sources
+SPARE_CHECKS = FINAL_RTL_FILES="$(DOSE_MAX_RTL)" LEVEL_DESIGN=designs/gbr_165_spare.json \
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(SPARE_BUILD)/dft POWER_BUILD=$(SPARE_BUILD)/power
+METAL_CHECKS = FINAL_RESULTS=$(METAL_RESULTS) SCAN_CHAIN_FILE=$(SPARE_FLOW)/results/scan_chains.txt \
+  LEVEL_DESIGN=designs/gbr_165_metal.json FINAL_RTL_FILES="$(METAL_RTL)" \
+  FINAL_SYNTH_STAGES=$(METAL_BUILD)/synth/stages FINAL_EQUIVALENCE=$(METAL_BUILD)/equivalence_final \
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(METAL_BUILD)/dft POWER_BUILD=$(METAL_BUILD)/power
+
+spare-own-checks: dose-max-source
+	status=0; \
+	$(SPARE_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) $(SPARE_CHECKS) || status=1; \
+	$(SPARE_MAKE) check-floorplan FLOORPLAN_DEF=$(SPARE_RESULTS)/6_final.def || status=1; \
+	$(MAKE) spare-check || status=1; \
+	exit $$status
+
+metal-own-checks: metal-source
+	status=0; \
+	$(METAL_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) metal-view-timing $(METAL_CHECKS) || status=1; \
+	$(SPARE_MAKE) check-floorplan FLOORPLAN_DEF=$(METAL_RESULTS)/6_final.def || status=1; \
+	$(MAKE) metal-spare-check || status=1; \
+	exit $$status
+
+# Views of release 1.3, from the final layout of the change. Its targets run
+# in a make that reads the base's settings.
+METAL_VIEWS           = $(METAL_BUILD)/views
+METAL_VIEWS_LAYOUT    = $(METAL_RESULTS)/6_final
+METAL_VIEWS_SIGNOFF   = build/signoff/gbr_165_metal
+METAL_VIEWS_SUMMARY   = $(METAL_BUILD)/signoff_summary.txt
+METAL_VIEWS_COMMITTED = views/gbr_165_metal
+
+ifeq ($(FLOW_CONFIG),$(SPARE_CONFIG))
+$(eval $(call level-views,metal-,METAL_VIEWS))
+else
+.PHONY: metal-views metal-handoff metal-release-views metal-view-timing
+
+metal-views metal-handoff metal-release-views metal-view-timing: metal-source
+	$(METAL_MAKE) $@
+endif

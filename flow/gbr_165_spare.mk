@@ -14,8 +14,11 @@ include flow/gbr_165.mk
 
 # Islands of one row each, on a grid of about SPARE_PITCH um outside the
 # SRAM stack and in a row along each channel. Each tie cell feeds the
-# inputs to its right, up to the fanout limit. Only every fifth island
-# holds a flop, so that the spares stay within 0.4% of the core.
+# inputs to its right, up to the fanout limit. Flops go only into every
+# third island of the grids beside the stack, where the clock tree is dense
+# already: a flop alone in a strip or channel drew the latest leaf of the
+# tree past the insertion limit (run B1), and flops in every island would
+# pass 0.4% of the core.
 export SPARE_PITCH       = 200
 export SPARE_ISLAND      = sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
                            sg13g2_tielo sg13g2_inv_2 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 \
@@ -24,7 +27,8 @@ export SPARE_ISLAND      = sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor
 export SPARE_TIE         = sg13g2_tielo
 export SPARE_TIE_FANOUT  = 8
 export SPARE_FLOP        = sg13g2_sdfrbp_1
-export SPARE_FLOP_EVERY  = 5
+export SPARE_FLOP_EVERY  = 3
+export SPARE_FLOP_AREAS  = grid
 export SPARE_FLOP_LIKE   = u_regs.done_q*
 export SPARE_LIST        = $(FLOW_BUILD)/results/spare_cells.txt
 

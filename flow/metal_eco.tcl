@@ -81,15 +81,42 @@ close $map
 # Nets to route
 # ============================================================================
 
-# Every net that gained or lost a pin is routed again, the new nets for the
-# first time. Their old wires go, and no other net is touched.
+# Every net that gained or lost a pin is routed again below the held layers,
+# the new nets for the first time. A touched net with a wire on a held layer
+# or past the fanout limit would break the change's rules, so it stops the
+# script, and the map must take another net of the same function.
 set touched [lsort -unique $touched]
 set routed [lsort -unique [concat $touched $created]]
+set shape [odb::new_dbShape]
+set walk  [odb::new_dbWireShapeItr]
 foreach name $routed {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
   }
+  if {$loads > $::env(METAL_ECO_FANOUT)} {
+    error "metal_eco: $name has $loads loads, more than $::env(METAL_ECO_FANOUT)"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  odb::dbWireShapeItr_begin $walk $wire
+  while {[odb::dbWireShapeItr_next $walk $shape]} {
+    if {[odb::dbShape_isVia $shape]} {
+      set via [odb::dbShape_getTechVia $shape]
+      set layers [expr {$via eq "NULL" ? {} : [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+    } else {
+      set layers [list [[odb::dbShape_getTechLayer $shape] getName]]
+    }
+    foreach layer $layers {
+      if {$layer in $::env(METAL_ECO_HELD_LAYERS)} {
+        error "metal_eco: $name has a wire on $layer, which the change must keep"
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
 }
 
 set file [open $::env(METAL_ECO_NETS) w]

@@ -23,7 +23,7 @@ close $file
 
 set shape [odb::new_dbShape]
 set walk  [odb::new_dbWireShapeItr]
-set held 0
+set held_nets {}
 foreach net [$block getNets] {
   if {[$net getName] in $routed || [$net isSpecial]} {
     continue
@@ -40,26 +40,21 @@ foreach net [$block getNets] {
       if {$via eq "NULL"} {
         set via [odb::dbShape_getVia $shape]
       }
-      set box [odb::dbShape_getBox $shape]
-      odb::dbSBox_create $special $via [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] NONE
+      lassign [odb::dbShape_getViaXY $shape] x y
+      odb::dbSBox_create $special $via $x $y NONE
     } else {
-      # A special wire needs an even width for the DEF, so an odd patch of
-      # the router grows by one unit, which only widens an obstruction.
       set x1 [odb::dbShape_xMin $shape]
       set y1 [odb::dbShape_yMin $shape]
       set x2 [odb::dbShape_xMax $shape]
       set y2 [odb::dbShape_yMax $shape]
-      incr x2 [expr {($x2 - $x1) % 2}]
-      incr y2 [expr {($y2 - $y1) % 2}]
       odb::dbSBox_create $special [odb::dbShape_getTechLayer $shape] $x1 $y1 $x2 $y2 NONE
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  incr held
+  lappend held_nets [$net getName]
 }
-puts "metal_route: $held nets held, [llength $routed] nets to route"
+puts "metal_route: [llength $held_nets] nets held, [llength $routed] nets to route"
 
 # ============================================================================
 # Route
@@ -87,5 +82,20 @@ foreach name $routed {
 }
 if {$open} {
   error "metal_route: $open nets left without a wire"
+}
+set file [open $::env(METAL_ECO_DRC)]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations} {
+  error "metal_route: $violations violations left by the router"
+}
+# Only the routed nets' wiring is taken from this session. The held wires
+# go before the DEF is written, since a patch of the router that is odd in
+# both directions cannot be written as a special wire.
+foreach name $held_nets {
+  set net [$block findNet $name]
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
 }
 write_def $::env(METAL_ROUTED_DEF)

@@ -15,7 +15,7 @@ set core  [$block getCoreArea]
 # islands along x and y.
 proc spread {x1 y1 x2 y2 pitch} {
   list $x1 $y1 $x2 $y2 [expr {max(1, round(double($x2 - $x1) / $pitch))}] \
-    [expr {max(1, round(double($y2 - $y1) / $pitch))}]
+    [expr {max(1, round(double($y2 - $y1) / $pitch))}] grid
 }
 
 set macros {}
@@ -37,9 +37,9 @@ set areas [list \
 
 # South and north of the stack, one row each
 lappend areas [list $stack_x1 [$core yMin] $stack_x2 $stack_y1 \
-  [lindex [spread $stack_x1 0 $stack_x2 0 $pitch] 4] 1]
+  [lindex [spread $stack_x1 0 $stack_x2 0 $pitch] 4] 1 strip]
 lappend areas [list $stack_x1 $stack_y2 $stack_x2 [$core yMax] \
-  [lindex [spread $stack_x1 0 $stack_x2 0 $pitch] 4] 1]
+  [lindex [spread $stack_x1 0 $stack_x2 0 $pitch] 4] 1 strip]
 
 # Beside memories narrower than the stack, from the wide memory below to
 # the wide memory above
@@ -64,7 +64,7 @@ foreach lower [lrange $wide 0 end-1] upper [lrange $wide 1 end] {
   foreach {x1 x2} [list $stack_x1 $inner_x1 $inner_x2 $stack_x2] {
     if {$x2 > $x1} {
       lappend areas [list $x1 [$lower yMax] $x2 [$upper yMin] 1 \
-        [lindex [spread 0 [$lower yMax] 0 [$upper yMin] $pitch] 5]]
+        [lindex [spread 0 [$lower yMax] 0 [$upper yMin] $pitch] 5] pocket]
     }
   }
 }
@@ -79,16 +79,16 @@ foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
   set x1 [expr {max([$lower xMin], [$upper xMin])}]
   set x2 [expr {min([$lower xMax], [$upper xMax])}]
   lappend channels [list $x1 [$lower yMax] $x2 [$upper yMin] \
-    [lindex [spread $x1 0 $x2 0 $pitch] 4] 1]
+    [lindex [spread $x1 0 $x2 0 $pitch] 4] 1 channel]
 }
 
 set places {}
 foreach area [concat $areas $channels] {
-  lassign $area x1 y1 x2 y2 count_x count_y
+  lassign $area x1 y1 x2 y2 count_x count_y tag
   for {set j 0} {$j < $count_y} {incr j} {
     for {set i 0} {$i < $count_x} {incr i} {
       lappend places [list [expr {$x1 + ($x2 - $x1) * (2 * $i + 1) / (2 * $count_x)}] \
-                           [expr {$y1 + ($y2 - $y1) * (2 * $j + 1) / (2 * $count_y)}]]
+                           [expr {$y1 + ($y2 - $y1) * (2 * $j + 1) / (2 * $count_y)}] $tag]
     }
   }
 }
@@ -147,8 +147,8 @@ proc free_x {row aim width closed} {
 # A kind is the cell's name without the library's prefix and drive. Gate
 # inputs are tied low, at most SPARE_TIE_FANOUT to a tie cell, by the tie
 # cell to their left, and outputs stay open. Every SPARE_FLOP_EVERY-th
-# island holds a flop, on the clock, reset and scan enable of the status
-# flops.
+# island of the areas in SPARE_FLOP_AREAS holds a flop, on the clock, reset
+# and scan enable of the status flops.
 proc kind {master} {
   regsub {_[0-9]+$} [regsub {^sg13g2_} $master ""] ""
 }
@@ -176,12 +176,18 @@ set list_file [open $::env(SPARE_LIST) w]
 set island 0
 set total 0
 set area 0.0
+set flop_island 0
 foreach place $places {
-  lassign $place aim_x aim_y
+  lassign $place aim_x aim_y tag
   set name [format %02d $island]
+  set flop 0
+  if {$tag in $::env(SPARE_FLOP_AREAS)} {
+    set flop [expr {$flop_island % $::env(SPARE_FLOP_EVERY) == 0}]
+    incr flop_island
+  }
   set masters {}
   foreach master $::env(SPARE_ISLAND) {
-    if {$master ne $::env(SPARE_FLOP) || $island % $::env(SPARE_FLOP_EVERY) == 0} {
+    if {$master ne $::env(SPARE_FLOP) || $flop} {
       lappend masters [[ord::get_db] findMaster $master]
     }
   }

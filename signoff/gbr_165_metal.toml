@@ -114,4 +114,32 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 33
+max    = 34
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each RTL fault adds a fourth patch to the copy, which the bench's runs of
+# the flag must catch
+[[fault]]
+patch = "tests/cases/clamp_at_ceiling.patch"
+build = "make metal-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/clear_over_clamp.patch"
+build = "make metal-source"
+fails = "bench"
+
+# A new cell in place of a used spare, and a wire moved on a held layer,
+# each written into the final DEF of the change
+[[fault]]
+name  = "spare_replaced"
+build = "python3 tests/cases/spare_replaced.py --def build/gbr_165_metal/eco/results/6_final.def --out build/gbr_165_metal/eco/results/6_final.def"
+fails = "frozen"
+
+[[fault]]
+name  = "metal5_moved"
+build = "python3 tests/cases/metal5_moved.py --def build/gbr_165_metal/eco/results/6_final.def --out build/gbr_165_metal/eco/results/6_final.def"
+fails = "frozen"

@@ -88,3 +88,25 @@ workload = "test=workload,period_ns=6.06"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
 
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# A spare off its inserted place, and a spare input off its tie cell, each
+# fail the spare check
+[[fault]]
+name    = "spare_moved"
+build   = "python3 tests/cases/spare_moved.py --def build/gbr_165_spare/flow/eco/results/6_final.def --out build/faults/spare_moved.def"
+command = "make spare-check SPARE_CHECK_DEF=build/faults/spare_moved.def"
+says    = "spare_00_nand2_0"
+needs   = ["build/gbr_165_spare/flow/eco/results/6_final.def"]
+release = true
+
+[[fault]]
+name    = "spare_input_untied"
+build   = "python3 tests/cases/spare_input_untied.py --def build/gbr_165_spare/flow/eco/results/6_final.def --out build/faults/spare_input_untied.def"
+command = "make spare-check SPARE_CHECK_DEF=build/faults/spare_input_untied.def"
+says    = "tied inputs"
+needs   = ["build/gbr_165_spare/flow/eco/results/6_final.def"]
+release = true
