@@ -344,3 +344,69 @@ below.
      - The detailed router laid two nets differently in one of four clean builds of release 1.0 at the same thread count, so GDS and SPEF repeat per layout, not per commit.
      - The grade routes on one thread (spec 12.6). The released levels keep their routing.
      - run D1: grade builds at one and eight threads, equal by checksum
+
+9 Review of spare cells and the metal-only change
+=================================================
+
+The plan for spare cells and the ``CLAMPED`` flag (spec, section 13) was
+reviewed against the requirements, the plan and release 1.2. The flag's
+rules held against the other sticky bits. The faults were in the layout
+method, and the plan was changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - The spare flop that takes the flag has a Q net already, its scan link. The dose ceiling ECO's routing destroys each touched net's wire, routes it again up to Metal5 and moves neighbours and clock trunks aside (343 nets rerouted for about 275 touched), so the frozen Metal5 fails or a moved trunk takes the base's fast-corner hold.
+     - The change routes in a session of its own from the patched DEF with every other net held as special wiring, on Metal1 to Metal4 only, and is spliced into the DEF. The flag reads Q_N, so its scan link is not touched. Taps were chosen among nets without Metal5 wiring. Touched nets are routed again as a whole below Metal5 rather than extended (spec 13.5). ``nets_rerouted`` is bounded at the 33 nets of the map.
+     - metal level's frozen check (Metal5, TopMetal1, Via4, TopVia1), goals, hold at every corner and mode (run X3)
+   * - H2
+     - serious
+     - On a plain 200 um grid the channels between the SRAMs are missed, and a count-memory read register in mid-channel is 298 um from an island. The channel register hook also ignores cells already placed.
+     - A row of islands along each channel, placed after the channel registers on free sites, and distances measured round the SRAMs.
+     - spare check's largest distance (138.0 um), floorplan check on the base's placement
+   * - H3
+     - serious
+     - FIRM spares are set back to PLACED by the release's post-placement hook, so later steps can move or resize them, and a dont_touch flop stops the tree builder.
+     - Placement status LOCKED, dont_touch on gates and ties only, insertion in the base's own hook ahead of the placement that stitches the chains, and a spare check of kind and place against the insertion list.
+     - spare check on the base's and the change's final DEF, planted fault ``spare_moved``
+   * - H4
+     - minor
+     - An island ties 24 inputs and needs three ties at the fanout limit of 8. 36 full islands take 0.40% of the core and place the base at about 55.9%, at the edge of the floorplan check's window.
+     - Three ties an island. The count and area are derived ahead of the grid (spec 13.2): 47 islands, a flop in every fifth, 0.394% of the core, 55.8% at placement. No window was widened.
+     - floorplan check on the base's placement, spare check's tie fanout, sign-off's electrical check
+   * - H5
+     - minor
+     - The base has a new clock tree, so its mean ``clk`` arrival at the port registers differs from release 1.2's, and a chip balanced to release 1.2 would lose up to about 50 ps at the ports.
+     - The integration notes give release 1.3's arrival and models, and the chip balances to them.
+     - integration notes, section 12; view timing check on the metal level's models
+
+10 Findings of the release 1.2 review
+=====================================
+
+A reading of release 1.2 and a clean build of its commit on another machine
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - h1
+     - The grade's pin-access stage names one cell and net of run G1, so a new layout cannot use it.
+     - The base of release 1.3 takes no named cell. Its routed layout is checked for Metal1 spacing and notches by script, and each cell whose pin a marker touches is mirrored in place by a stage that finds it from the marker (spec 13.7).
+     - base sign-off's routing check (run B1), the stage's run on release 1.2's routed layout (run N1)
+   * - h2
+     - A clean build of release 1.2 on another machine gave release 1.0 and 1.1 a routed database different from the released one (the second such build after run S4), while every earlier stage was equal.
+     - See run D2 and the integration notes, section 13.
+     - run D2

@@ -19,10 +19,11 @@ the design specification, section 3.
 Every input goes straight to a flip-flop, and every output comes straight from
 one.
 
-This specification describes release 1.1. Release 1.0 lacks the dose
+This specification describes release 1.3. Release 1.0 lacks the dose
 ceiling: its ``ID`` reads version 0x01, address 0x0E reads 0 and ignores
-writes, and its doses are limited only by the saturation at 255. Every other
-rule is the same in both releases.
+writes, and its doses are limited only by the saturation at 255. Releases
+1.1 and 1.2 lack the ``CLAMPED`` flag: their ``ID`` reads version 0x02 and
+``STATUS`` bit 10 reads 0. Every other rule is the same in all releases.
 
 2 Ports
 =======
@@ -165,7 +166,7 @@ and ignore writes. Writes to read-only registers are ignored.
 =======  ============  ====  ============================================================
 Address  Name          Type  Contents
 =======  ============  ====  ============================================================
-0x00     ``ID``        RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x02
+0x00     ``ID``        RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x03
 0x01     ``CTRL``      WO    bit 0 ``START``, bit 1 ``CLEAR``; reads 0
 0x02     ``STATUS``    RO    see section 5.3
 0x03     ``PROGRESS``  RO    bits 15:0 output lines finished, bits 31:16 source rows written
@@ -216,10 +217,17 @@ Bits   Name                Meaning
 6:4    ``ERR_CODE``        Reason of the last refused start (table below), 0 after an accepted one
 8      ``WRITE_REFUSED``   Sticky: a configuration write came while ``BUSY`` and was not performed
 9      ``FRAMING``         Sticky: ``s_axis_tlast`` disagreed with the beat count
+10     ``CLAMPED``         Sticky: a dose above ``DOSE_MAX`` was limited to it
 =====  ==================  =====================================================================
 
+``CLAMPED`` is set in the ``clk`` cycle in which a beat is loaded into
+``m_dose_data`` (the cycle that raises ``m_dose_valid`` with it) and, in at
+least one lane, the dose before the ceiling is greater than ``DOSE_MAX``. A
+dose equal to the ceiling leaves it as it is. A start, accepted or refused,
+does not clear it, so it reports every strip since the last clear.
+
 Writing 1 to ``CTRL.CLEAR`` clears ``DONE``, ``REFUSED``, ``ERR_CODE``,
-``WRITE_REFUSED`` and ``FRAMING``. An event that sets one of them in the
+``WRITE_REFUSED``, ``FRAMING`` and ``CLAMPED``. An event that sets one of them in the
 cycle of the clear wins, so no event is lost. Writing 1 to ``CTRL.START`` checks the
 configuration. If it passes, the strip starts (``BUSY`` rises, ``DONE``,
 ``REFUSED`` and ``ERR_CODE`` clear). If not, the strip does not run,

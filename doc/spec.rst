@@ -951,3 +951,203 @@ Pin moved               ``s_axis_tdata[0]`` two tracks along   Floorplan check (
 Bench at the old        Every bench run names 7.27 ns ahead    Bench (no run applies      no
 period                  of sign-off's own period argument      6.06 ns)
 ======================  =====================================  =========================  =======
+
+13 Spare cells and the metal-only change
+========================================
+
+13.1 Scope
+----------
+
+A change late in the chip's schedule must keep the base layers (wells,
+diffusion, poly, contacts and every cell's place), so that only metal masks
+are made again. Release 1.3 therefore lays the 165 MHz grade out again with
+spare cells, as level ``gbr_165_spare``, and makes one functional change on
+that base by connections alone, as level ``gbr_165_metal``: the sticky
+``STATUS.CLAMPED`` flag and ``ID`` version 0x03 of the interface
+specification, section 5.3. Both levels keep every clock, mode, port budget,
+layer, drop limit, goal and the outline of ``gbr_165``. The chip takes
+release 1.3's views in place of release 1.2's. Pins and outline are the
+same, the cycle behaviour is the same but for the flag, and the models and
+mean clock arrival are the base's own (integration notes, section 12).
+
+==================  ======================================================  ===============================================
+Level               Function and layout                                     ``[frozen]`` start and keep
+==================  ======================================================  ===============================================
+``gbr_165_spare``   release 1.2's function (the dose ceiling copy, ``ID``   release 1.1's final DEF: pins, pin order,
+                    0x02), laid out again by the grade's flow with spare    outline
+                    islands inserted ahead of placement
+``gbr_165_metal``   the flag, by spare connections on the base's final      the base's final DEF: base layers, placement,
+                    layout; sources patched by eco/clamped/                 pins, pin order, outline; Metal5, TopMetal1,
+                                                                            Via4 and TopVia1
+==================  ======================================================  ===============================================
+
+The base's settings (flow/gbr_165_spare.mk) include the grade's and add
+only the spare insertion. Its synthesis, floorplan, tree, repair margins
+and single-thread router are the grade's. No file that releases 1.0 to 1.2
+read was changed except the Makefile, whose new targets stand beside the
+old ones; run S8 compares the rebuilt released files by checksum.
+
+13.2 Spare islands
+------------------
+
+An island is one row of cells: three ``tielo`` cells, two each of
+``nand2_1``, ``nor2_1`` and ``inv_2``, and one each of ``a21oi_1``,
+``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, ``dlygate4sd3_1`` and
+``antennanp``, and in every fifth island an ``sdfrbp_1``. Each tie cell
+feeds the 8 inputs to its right, within the kit's fanout limit, so the 24
+inputs of an island with a flop take three ties. The island with a flop
+covers 221.4 um2 (58.6 um of row), the one without 152.4 um2.
+
+The places follow the open areas of the floorplan, found from the macros'
+boxes. West and east of the SRAM stack, a grid of 2 by 6 islands covers
+each 441 um wide strip at about 220 by 199 um. South and north of the
+stack one row of 4 islands covers the 117 um strips. Beside the count
+memories, which are narrower than the stack, two islands stand on each
+side. Each of the three pin channels takes a row of 4, 3 and 4 islands
+spaced along it. The channel islands are placed after the registers at the
+SRAM pins have taken their sites, on the free stretch of a row nearest
+their aim. The table below gives the derivation of the count and area,
+against the 0.4% of the core that the plan allows.
+
+=====================================  ===========  ==========================================
+Item                                   Value        Derivation
+=====================================  ===========  ==========================================
+Islands                                47           24 beside the stack, 8 south and north,
+                                                    4 beside the count memories, 11 in the
+                                                    channels
+Islands with a flop                    10           every fifth, from island 00
+Cells                                  762          47 x 16 + 10
+Area                                   7,852.7 um2  47 x 152.4 + 10 x 69.0
+Share of the core (1,992,392.6 um2)    0.394%       at most 0.4%
+Utilization at placement               55.8%        55.5% of the grade + 0.39%, inside 54 +- 2%
+Largest distance to an island          138.0 um     about 140 um, round the SRAMs
+=====================================  ===========  ==========================================
+
+With a flop in every island the spares would take 0.48% of the core, and
+the grade's 55.5% at placement would reach 56.0%, the edge of the
+floorplan check's window, so only every fifth island holds one. The plan's
+estimate of 36 to 40 islands left the strips beside the count memories and
+the channels' far ends beyond 140 um. The distance is measured by the spare
+check along a path that goes round the SRAMs, which block Metal1 to
+Metal3, on a 2 um grid.
+
+13.3 Insertion
+--------------
+
+flow/spare_cells.tcl runs in the base's hook ahead of the first global
+placement, after the channel registers. Every spare takes placement status
+LOCKED, which the release's hooks leave alone (they free only FIRM cells),
+so placement, the tree, repair and fill work round them. Spare gates and
+ties are dont_touch. The flops are not, since the tree builder does not
+take a dont_touch sink. Gate inputs are on tie nets and gate outputs are
+open. Each flop has its clock, reset and scan enable on the nets of
+``u_regs.done_q`` (the ungated ``clk``, the core reset and ``scan_en``), its
+``D`` on a tie, and is stitched by location like every other flop, so the
+chains stay balanced (549 or 550 flops on each ``clk`` chain). Names are
+``spare_<island>_<kind>_<n>``, and flow/spare_cells.tcl writes the
+insertion list (results/spare_cells.txt) that the spare check compares.
+
+scripts/check_spares.py is the project's spare check. It compares every
+spare's master, place and orientation in a DEF with the insertion list,
+counts the spares by kind, measures the largest distance from any standard
+cell to an island, and checks that each gate input is on a tie of at most
+8 loads, each output is open, and each flop is on the ungated tree, the core
+reset, ``scan_en`` and its chain. Spares that the change uses keep kind and
+place, and their wiring is the change's. Two planted faults show it failing:
+a spare moved by one site and a spare input moved off its tie.
+
+13.4 The change
+---------------
+
+The flag is set by ``advance & d2_valid & |over``, where ``over[k]`` is the
+compare of lane k that already selects the ceiling, and held by
+``clamped_q <= event | (clamped_q & ~clear)`` on the ungated ``clk`` with the
+core reset. The patches in eco/clamped/ apply after both dose ceiling
+patches. The patched copy is synthesized with the grade's settings, and that
+netlist is the reference of the change's equivalence, not the source of its
+cells.
+
+The netlist points were found in the base's final netlist by evaluating
+every net from the Liberty functions on random inputs and comparing it with
+the function needed. Each tap is a net whose wiring lies on Metal1 to Metal4
+and whose fanout stays within 8. Where the obvious net reaches Metal5 (the
+clear of the sticky bits and the ``STATUS`` decode), an equal function is
+built from two nets below it. The table below maps each new gate to its
+spare; flow/metal_eco_map.txt holds the same connections.
+
+=====================  =================  =========================================================
+Function               Spare              Inputs
+=====================  =================  =========================================================
+lanes 0, 1 limited     island 21 nand2 0  not-over of lanes 0 and 1
+lanes 3, 4 not limited island 21 nor2 0   over of lanes 3 and 4
+lanes 2 to 4 limited   island 21 nand2 1  not-over of lane 2, the output above
+event, low             island 21 o21ai 0  both outputs above, the beat sent (``advance & d2_valid``)
+write data bit 1, low  island 15 inv 0    ``hold_wdata[1]``
+clear                  island 15 nor2 0   the output above, the ``CTRL`` write decode (low)
+flag's next state      island 15 o21ai 0  flag (low, from Q_N), clear, event (low)
+flag                   island 15 sdfrbp 0 ``D`` from the gate above
+STATUS read term       island 15 nor2 1   flag (low), decode of addresses 2, 6, 10 and 14 (low)
+read bit 10, low       island 17 a21oi 0  the term above, decode of addresses 0 to 3 and 16 to 19,
+                                          the read multiplexer's bit 10
+read bit 10            island 17 inv 1    drives ``read_hold_q[10]``'s ``D``
+ID read term, low      island 14 inv 1    one input of the read multiplexer's bit 0 gate
+ID read term           island 14 nor2 0   the output above, the ``ID`` address decode; it drives
+                                          that input in its place, so bit 0 reads 1 at address 0
+=====================  =================  =========================================================
+
+The change uses 13 spares of four islands. The flag's event logic stands
+in island 21, next to the dose output's compares, the flag in island 15,
+next to the register file, and the read logic in islands 17 and 14. The
+flag's scan link on Q is not touched, since the logic reads Q_N.
+
+The base's router runs some Metal2 wires of other nets across the islands,
+and a spare input under such a wire has no access once that wire is held.
+The first choices of the ``a21oi`` in islands 15 and 16 were of that kind
+and left a short in the change's routing session (run X2), so the map takes
+spares with no held Metal2 wire over their pins.
+
+13.5 Routing of the change
+--------------------------
+
+The change routes in a session of its own (flow/metal_route.tcl) from the
+patched DEF, in which every other net, clock nets included, has its wires
+as special wiring, so the router takes them as fixed shapes and moves no
+neighbour. The nets that gained or lost a pin and the new nets are routed
+on Metal1 to Metal4 with the release's detailed-router settings, on one
+thread, and flow/splice_def.py puts their wiring into the patched DEF. The
+stock flow's last stages then write the final reports, GDS and SPEF.
+
+The plan asked for the touched nets to keep their wiring and gain only new
+branches. The router cannot extend a wire that it holds, so each touched net
+is routed again as a whole, below Metal5. None of them had a wire on Metal5
+in the base, which is how the taps were chosen, so Metal5 and TopMetal1 keep
+every shape. A tie net whose every input went to the change keeps only its
+driver and needs no wire.
+
+The bound on ``nets_rerouted`` follows from the map: 21 nets gain or lose a
+pin (13 signal nets and 8 tie nets) and 13 nets are new. Every other net is
+held, so the allowance for moved neighbours is 0, and the bound is 34.
+Timing repair would use only spare buffers and delay cells, and antennas
+only layer changes or spare diodes; neither was needed (section 13.6).
+
+13.6 Sign-off of the two levels
+-------------------------------
+
+``gbr_165_spare`` passes the whole sign-off, the own checks of section 9.2
+and the spare check on its final layout. ``gbr_165_metal`` passes the whole
+sign-off with its ``[frozen]`` table and goals, its equivalence with the
+patched synthesis and its rtl check against the patched RTL, and the own
+checks on its layout and patched sources, the final equivalence proof
+included. Its LEF must equal release 1.2's in size and pins. The faults of
+the two levels are listed below.
+
+===============================  ==============================================  ==========================  =======
+Fault                            Bad input                                       Caught by                   Release
+===============================  ==============================================  ==========================  =======
+Spare moved                      ``spare_00_nand2_0`` one site along its row     spare check (places)        yes
+Spare input untied               one spare input on ``rst_n``                    spare check (tied inputs)   yes
+Flag at the ceiling              ``over`` taken as greater or equal              bench                       no
+Clear over an event              ``clamped_q <= (event | clamped_q) & ~clear``   bench                       no
+New cell for a spare             ``spare_19_nand2_0`` replaced by a new cell     frozen                      no
+Wire moved on Metal5             one Metal5 segment two tracks up                frozen (Metal5)             no
+===============================  ==============================================  ==========================  =======
