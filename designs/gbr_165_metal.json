@@ -66,7 +66,9 @@
       "+test=regs +period_ns=6.06",
       "+test=ceiling +period_ns=6.06",
       "+test=reset_core +period_ns=6.06",
-      "+test=reset_cfg +period_ns=6.06"
+      "+test=reset_cfg +period_ns=6.06",
+      "+test=clamped +period_ns=6.06",
+      "+test=clash +period_ns=6.06"
     ],
     "timescale": "1ns/1ps"
   },
