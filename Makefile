@@ -32,7 +32,8 @@ all: place
 
 check: prerequisites
 	$(MAKE) model-tests bench dose-max-bench place equivalence early dose-max-early check-floorplan \
-	  grade-bench grade-early grade-check-floorplan
+	  grade-bench grade-early grade-check-floorplan \
+	  spare-bench metal-bench spare-early spare-check-floorplan spare-check-placed
 
 # Commands, Python packages and kit files that the build needs, checked
 # before the first stage so that a long build does not stop halfway
@@ -323,7 +324,8 @@ $(eval $(call level-views,,VIEWS))
 # ============================================================================
 
 # Every level from a clean build: release 1.0 to its GDS and views, the
-# dose ceiling ECO on it to its own, and the 165 MHz grade to its own. Each
+# dose ceiling ECO on it to its own, the 165 MHz grade to its own, and its
+# base with spare cells with the metal-only change on it to theirs. Each
 # level then gets the whole sign-off run, the project's own checks and its
 # hand-off set. Every part runs, and any fails the target.
 # SIGNOFF_FLAGS=--record writes the figures of every level to
@@ -342,6 +344,7 @@ signoff: prerequisites
 	$(MAKE) clean-flow
 	$(MAKE) eco views dose-max-synth dose-max-eco dose-max-views
 	$(MAKE) grade-eco grade-views
+	$(MAKE) spare-eco metal-synth metal-eco metal-views
 	status=0; \
 	$(call signoff-level,gbr,$(SIGNOFF_SUMMARY)) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -353,6 +356,11 @@ signoff: prerequisites
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) grade-pins || status=1; \
 	$(MAKE) grade-handoff || status=1; \
+	$(call signoff-level,gbr_165_spare,$(SPARE_BUILD)/signoff_summary.txt) || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
+	$(call signoff-level,gbr_165_metal,$(METAL_VIEWS_SUMMARY)) || status=1; \
+	$(MAKE) metal-own-checks || status=1; \
+	$(MAKE) metal-handoff || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -620,7 +628,7 @@ ir-bumps: $(SRAM_VIEWS)
 	  --limit-pct $(IR_LIMIT_PCT) --timer '$(TIMER)' --work $(POWER_BUILD)/ir_bumps
 
 clean-flow:
-	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD)
+	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD) $(SPARE_BUILD) $(METAL_BUILD)
 
 # ============================================================================
 # 165 MHz grade, release 1.2

@@ -990,46 +990,56 @@ old ones; run S8 compares the rebuilt released files by checksum.
 13.2 Spare islands
 ------------------
 
-An island is one row of cells: three ``tielo`` cells, two each of
-``nand2_1``, ``nor2_1`` and ``inv_2``, and one each of ``a21oi_1``,
-``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, ``dlygate4sd3_1`` and
-``antennanp``, and in every fifth island an ``sdfrbp_1``. Each tie cell
-feeds the 8 inputs to its right, within the kit's fanout limit, so the 24
-inputs of an island with a flop take three ties. The island with a flop
-covers 221.4 um2 (58.6 um of row), the one without 152.4 um2.
+An island is one row of cells. A whole island holds three ``tielo`` cells,
+two each of ``nand2_1``, ``nor2_1`` and ``inv_2``, and one each of
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``,
+``dlygate4sd3_1`` and ``antennanp``, and every third one an ``sdfrbp_1`` as
+well. A gate island holds two ``tielo`` cells, the ``nand2_1``, ``nor2_1``
+and ``inv_2`` pairs, the ``a21oi_1``, the ``o21ai_1`` and the
+``antennanp``. Each tie cell feeds the 8 inputs to its right, within the
+kit's fanout limit, so the 24 inputs of a whole island with a flop take
+three ties and the 16 of a gate island two. A whole island covers 152.4 um2
+(221.4 um2 with the flop), a gate island 81.6 um2.
 
 The places follow the open areas of the floorplan, found from the macros'
-boxes. West and east of the SRAM stack, a grid of 2 by 6 islands covers
-each 441 um wide strip at about 220 by 199 um. South and north of the
-stack one row of 4 islands covers the 117 um strips. Beside the count
-memories, which are narrower than the stack, two islands stand on each
-side. Each of the three pin channels takes a row of 4, 3 and 4 islands
-spaced along it. The channel islands are placed after the registers at the
-SRAM pins have taken their sites, on the free stretch of a row nearest
-their aim. The table below gives the derivation of the count and area,
-against the 0.4% of the core that the plan allows.
+boxes. West and east of the SRAM stack, a grid of 2 by 6 whole islands
+covers each 441 um wide strip at about 220 by 199 um. South and north of
+the stack one row of 4 gate islands covers the 117 um strips. Beside the
+count memories, which are narrower than the stack, two gate islands stand
+on each side. Each of the three pin channels takes a row of 4, 3 and 4 gate
+islands spaced along it. The channel islands are placed after the registers
+at the SRAM pins have taken their sites, on the free stretch of a row
+nearest their aim. The table below gives the count and area against the
+0.4% of the core that the plan allows.
 
 =====================================  ===========  ==========================================
 Item                                   Value        Derivation
 =====================================  ===========  ==========================================
-Islands                                47           24 beside the stack, 8 south and north,
-                                                    4 beside the count memories, 11 in the
-                                                    channels
-Islands with a flop                    10           every fifth, from island 00
-Cells                                  762          47 x 16 + 10
-Area                                   7,852.7 um2  47 x 152.4 + 10 x 69.0
-Share of the core (1,992,392.6 um2)    0.394%       at most 0.4%
-Utilization at placement               55.8%        55.5% of the grade + 0.39%, inside 54 +- 2%
-Largest distance to an island          138.0 um     about 140 um, round the SRAMs
+Islands                                47           24 whole beside the stack, 23 gate islands
+                                                    (8 south and north, 4 beside the count
+                                                    memories, 11 in the channels)
+Islands with a flop                    8            every third whole island, from island 00
+Cells                                  645          24 x 16 + 8 + 23 x 11
+Area                                   6,087.3 um2  24 x 152.4 + 8 x 69.0 + 23 x 81.6
+Share of the core (1,992,392.6 um2)    0.306%       at most 0.4%
+Utilization at placement               55.8%        inside 54 +- 2%
+Largest distance to an island          @REACH@      about 140 um, round the SRAMs
 =====================================  ===========  ==========================================
 
-With a flop in every island the spares would take 0.48% of the core, and
-the grade's 55.5% at placement would reach 56.0%, the edge of the
-floorplan check's window, so only every fifth island holds one. The plan's
-estimate of 36 to 40 islands left the strips beside the count memories and
-the channels' far ends beyond 140 um. The distance is measured by the spare
-check along a path that goes round the SRAMs, which block Metal1 to
-Metal3, on a 2 um grid.
+The content was fixed in three layouts. The first base (run B1) had whole
+islands everywhere and a flop in every fifth (762 cells, 0.394%) and placed
+at 55.8%, but its flops in the strips and channels, far from other
+registers, drew the latest clock leaf to 2.737 ns, past the 2.7 ns limit,
+and the rest of the tree with it. With the flops only in the grids beside
+the stack (run B2, 760 cells, 0.387%) the latest leaf fell to 2.523 ns, but
+placement repair added about 3,000 um2 more than in the grade and the base
+placed at 56.1%, outside the floorplan check's window. Gate islands in the
+strips, beside the count memories and in the channels (run B3) brought it
+back to 55.8% with the latest leaf at 2.506 ns. The plan's estimate of 36
+to 40 islands left the strips beside the count memories and the channels'
+far ends beyond 140 um. The distance is measured by the spare check along a
+path that goes round the SRAMs, which block Metal1 to Metal3, on a 2 um
+grid.
 
 13.3 Insertion
 --------------
@@ -1075,36 +1085,45 @@ clear of the sticky bits and the ``STATUS`` decode), an equal function is
 built from two nets below it. The table below maps each new gate to its
 spare; flow/metal_eco_map.txt holds the same connections.
 
-=====================  =================  =========================================================
-Function               Spare              Inputs
-=====================  =================  =========================================================
-lanes 0, 1 limited     island 21 nand2 0  not-over of lanes 0 and 1
-lanes 3, 4 not limited island 21 nor2 0   over of lanes 3 and 4
-lanes 2 to 4 limited   island 21 nand2 1  not-over of lane 2, the output above
-event, low             island 21 o21ai 0  both outputs above, the beat sent (``advance & d2_valid``)
-write data bit 1, low  island 15 inv 0    ``hold_wdata[1]``
-clear                  island 15 nor2 0   the output above, the ``CTRL`` write decode (low)
-flag's next state      island 15 o21ai 0  flag (low, from Q_N), clear, event (low)
-flag                   island 15 sdfrbp 0 ``D`` from the gate above
-STATUS read term       island 15 nor2 1   flag (low), decode of addresses 2, 6, 10 and 14 (low)
-read bit 10, low       island 17 a21oi 0  the term above, decode of addresses 0 to 3 and 16 to 19,
-                                          the read multiplexer's bit 10
-read bit 10            island 17 inv 1    drives ``read_hold_q[10]``'s ``D``
-ID read term, low      island 14 inv 1    one input of the read multiplexer's bit 0 gate
-ID read term           island 14 nor2 0   the output above, the ``ID`` address decode; it drives
-                                          that input in its place, so bit 0 reads 1 at address 0
-=====================  =================  =========================================================
+=====================  ==================  ========================================================
+Function               Spare               Inputs
+=====================  ==================  ========================================================
+lanes 0, 1 limited     island 20 nand2 0   not-over of lanes 0 and 1
+lanes 3, 4 not limited island 20 nor2 0    over of lanes 3 and 4
+lanes 2 to 4 limited   island 20 nand2 1   not-over of lane 2, the output above
+event, low             island 20 o21ai 0   both outputs above, the beat sent (``advance & d2_valid``)
+event                  island 20 nor2 1    the output above on both inputs
+event, low, driven     island 20 inv 1     the output above; drives the wire to island 15
+write data bit 1, low  island 15 inv 0     ``hold_wdata[1]``
+clear                  island 15 nor2 0    the output above, the ``CTRL`` write decode (low)
+flag's next state      island 15 o21ai 0   flag (low, from Q_N), clear, event (low)
+flag                   island 15 sdfrbp 0  ``D`` from the gate above
+STATUS read term       island 15 nor2 1    flag (low), decode of addresses 2, 6, 10 and 14 (low)
+read bit 10, low       island 17 a21oi 0   decode of addresses 0 to 3 and 16 to 19, the term above,
+                                           the read multiplexer's bit 10
+read bit 10            island 17 inv 1     drives ``read_hold_q[10]``'s ``D``
+ID read term, low      island 14 nand2 1   one input of the read multiplexer's bit 0 gate, on both
+                                           inputs
+ID read term           island 14 nor2 0    the output above, the ``ID`` address decode; it drives
+                                           that input in its place, so bit 0 reads 1 at address 0
+=====================  ==================  ========================================================
 
-The change uses 13 spares of four islands. The flag's event logic stands
-in island 21, next to the dose output's compares, the flag in island 15,
-next to the register file, and the read logic in islands 17 and 14. The
-flag's scan link on Q is not touched, since the logic reads Q_N.
+The change uses 15 spares of four islands. The flag's event logic stands
+in island 20, near the dose output's compares, the flag in island 15, next
+to the register file, and the read logic in islands 17 and 14. The flag's
+scan link on Q is not touched, since the logic reads Q_N. The event crosses
+about 600 um to the flag, which an ``o21ai_1`` alone drove in 1.33 ns and
+missed setup by 0.148 ns (run X3), so two spare inverters drive that wire.
+The ID term first stood in island 12, 220 um from the read multiplexer, and
+missed by 0.286 ns, so it moved to island 14 beside it.
 
 The base's router runs some Metal2 wires of other nets across the islands,
 and a spare input under such a wire has no access once that wire is held.
-The first choices of the ``a21oi`` in islands 15 and 16 were of that kind
-and left a short in the change's routing session (run X2), so the map takes
-spares with no held Metal2 wire over their pins.
+Such spares left a short in the change's routing session (run X3), and
+an input taken from an ``inv`` next to a tie cell left a Metal1 spacing
+fault of that tie's rerouted net against the ground rail, so the map takes
+spares with no held Metal2 wire over their pins and leaves the first
+inverter of an island on its tie.
 
 13.5 Routing of the change
 --------------------------
@@ -1124,9 +1143,9 @@ in the base, which is how the taps were chosen, so Metal5 and TopMetal1 keep
 every shape. A tie net whose every input went to the change keeps only its
 driver and needs no wire.
 
-The bound on ``nets_rerouted`` follows from the map: 21 nets gain or lose a
-pin (13 signal nets and 8 tie nets) and 13 nets are new. Every other net is
-held, so the allowance for moved neighbours is 0, and the bound is 34.
+The bound on ``nets_rerouted`` follows from the map: 20 nets gain or lose a
+pin (13 signal nets and 7 tie nets) and 15 nets are new. Every other net is
+held, so the allowance for moved neighbours is 0, and the bound is 35.
 Timing repair would use only spare buffers and delay cells, and antennas
 only layer changes or spare diodes; neither was needed (section 13.6).
 

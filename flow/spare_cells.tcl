@@ -146,9 +146,10 @@ proc free_x {row aim width closed} {
 
 # A kind is the cell's name without the library's prefix and drive. Gate
 # inputs are tied low, at most SPARE_TIE_FANOUT to a tie cell, by the tie
-# cell to their left, and outputs stay open. Every SPARE_FLOP_EVERY-th
-# island of the areas in SPARE_FLOP_AREAS holds a flop, on the clock, reset
-# and scan enable of the status flops.
+# cell to their left, and outputs stay open. The islands of the areas in
+# SPARE_FULL_AREAS hold SPARE_ISLAND, and every SPARE_FLOP_EVERY-th of them a
+# flop, on the clock, reset and scan enable of the status flops. The others
+# hold SPARE_ISLAND_SMALL.
 proc kind {master} {
   regsub {_[0-9]+$} [regsub {^sg13g2_} $master ""] ""
 }
@@ -181,12 +182,14 @@ foreach place $places {
   lassign $place aim_x aim_y tag
   set name [format %02d $island]
   set flop 0
-  if {$tag in $::env(SPARE_FLOP_AREAS)} {
+  set content $::env(SPARE_ISLAND_SMALL)
+  if {$tag in $::env(SPARE_FULL_AREAS)} {
     set flop [expr {$flop_island % $::env(SPARE_FLOP_EVERY) == 0}]
+    set content $::env(SPARE_ISLAND)
     incr flop_island
   }
   set masters {}
-  foreach master $::env(SPARE_ISLAND) {
+  foreach master $content {
     if {$master ne $::env(SPARE_FLOP) || $flop} {
       lappend masters [[ord::get_db] findMaster $master]
     }
