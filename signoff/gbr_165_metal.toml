@@ -143,3 +143,29 @@ fails = "frozen"
 name  = "metal5_moved"
 build = "python3 tests/cases/metal5_moved.py --def build/gbr_165_metal/eco/results/6_final.def --out build/gbr_165_metal/eco/results/6_final.def"
 fails = "frozen"
+
+# ---------------------------------------------------------------------------
+# Released views
+# ---------------------------------------------------------------------------
+
+# The LEF and timing models of release 1.3 in views/gbr_165_metal/ are
+# copies of a build (make metal-release-views), compared with each new one
+[[rebuilt]]
+committed = "views/gbr_165_metal/gbr.lef"
+built     = "build/gbr_165_metal/views/gbr.lef"
+
+[[rebuilt]]
+committed = "views/gbr_165_metal/gbr_slow.lib"
+built     = "build/gbr_165_metal/views/gbr_slow.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_metal/gbr_fast.lib"
+built     = "build/gbr_165_metal/views/gbr_fast.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_metal/gbr_shift_slow.lib"
+built     = "build/gbr_165_metal/views/gbr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_metal/gbr_shift_fast.lib"
+built     = "build/gbr_165_metal/views/gbr_shift_fast.lib"
