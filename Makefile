@@ -913,3 +913,24 @@ else
 metal-views metal-handoff metal-release-views metal-view-timing: metal-source
 	$(METAL_MAKE) $@
 endif
+
+# Pictures: the base with its spare islands, and the change with its used
+# spares and routed nets
+.PHONY: spare-picture metal-picture
+
+spare-picture: $(SPARE_BUILD)/gbr_165_spare.png
+
+metal-picture: $(METAL_BUILD)/gbr_165_metal.png
+
+$(SPARE_BUILD)/gbr_165_spare.png: $(SPARE_RESULTS)/6_final.def flow/picture_spares.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_spares.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep '^picture_spares:' $@.log
+
+$(METAL_BUILD)/gbr_165_metal.png: $(METAL_RESULTS)/6_final.def flow/picture_spares.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ SPARE_USED_FILE=$(METAL_RESULTS)/spares_used.txt \
+	  SPARE_NETS_FILE=$(METAL_RESULTS)/metal_nets.txt \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_spares.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep '^picture_spares:' $@.log
