@@ -366,7 +366,7 @@ method, and the plan was changed as below.
      - serious
      - The spare flop that takes the flag has a Q net already, its scan link. The dose ceiling ECO's routing destroys each touched net's wire, routes it again up to Metal5 and moves neighbours and clock trunks aside (343 nets rerouted for about 275 touched), so the frozen Metal5 fails or a moved trunk takes the base's fast-corner hold.
      - The change routes in a session of its own from the patched DEF with every other net held as special wiring, on Metal1 to Metal4 only, and is spliced into the DEF. The flag reads Q_N, so its scan link is not touched. Taps were chosen among nets without Metal5 wiring. Touched nets are routed again as a whole below Metal5 rather than extended (spec 13.5). ``nets_rerouted`` is bounded at the 33 nets of the map.
-     - metal level's frozen check (Metal5, TopMetal1, Via4, TopVia1), goals, hold at every corner and mode (run X3)
+     - metal level's frozen check (Metal5, TopMetal1, Via4, TopVia1), goals, hold at every corner and mode (run C3)
    * - H2
      - serious
      - On a plain 200 um grid the channels between the SRAMs are missed, and a count-memory read register in mid-channel is 298 um from an island. The channel register hook also ignores cells already placed.
@@ -404,9 +404,9 @@ found the cases below.
      - Covered by
    * - h1
      - The grade's pin-access stage names one cell and net of run G1, so a new layout cannot use it.
-     - The base of release 1.3 takes no named cell. Its routed layout is checked for Metal1 spacing and notches by script, and each cell whose pin a marker touches is mirrored in place by a stage that finds it from the marker (spec 13.7).
-     - base sign-off's routing check (run B1), the stage's run on release 1.2's routed layout (run N1)
+     - The base takes no pin-access stage and names no cell, and its routed layout has no such notch (sign-off's routing check). A general stage that mirrors the cell found from a marker list cured the G1 notch on release 1.2's routed layout (run N1), but the kit's own Metal1 rules do not flag this notch, only sign-off's routing check does, so no rule check of the project's own can feed that stage and it was not taken into the flow. Open: a later layout with such a notch is caught by sign-off, not cured by the flow.
+     - base sign-off's routing check (run B3), run N1
    * - h2
      - A clean build of release 1.2 on another machine gave release 1.0 and 1.1 a routed database different from the released one (the second such build after run S4), while every earlier stage was equal.
-     - See run D2 and the integration notes, section 13.
-     - run D2
+     - The detailed route at eight threads reaches one of two results, two nets apart, by the timing of its threads; one thread repeats but gives the other result (run D2). No setting keeps the released bytes, so the integration notes (section 13) state that the rebuilt layouts pass the same sign-off and equal the release in netlist, LEF and models, and that the handed-off GDS and SPEF are the manifests'. The new levels route on one thread.
+     - run D2; run S8 (released bytes rebuilt on free cores)

@@ -314,3 +314,51 @@ insertion delay (2.511 ns at the latest leaf), idle ratio (6.9%), cells and
 power. Sections 3, 6, 7, 8 and 9 hold for the grade unchanged, except that
 its scan chains hold 548 to 549 flops each on ``clk`` as in release 1.1 but
 in the grade's own order (build/gbr_165/flow/results/scan_chains.txt).
+
+12 Release 1.3: spare cells and the CLAMPED flag
+=================================================
+
+Release 1.3 is the 165 MHz grade laid out again with 47 islands of spare
+cells (level ``gbr_165_spare``) and a metal-only change on that base (level
+``gbr_165_metal``), which adds the sticky ``STATUS.CLAMPED`` flag and reads
+``ID`` version 0x03 (interface specification, section 5.3). The chip takes
+release 1.3's views in place of release 1.2's. Every pin's place, layer
+and shape and the outline equal release 1.2's (all 209 pins compared in the
+LEF), and the register map, cycle behaviour and port protocol are release
+1.2's with the flag added. Its views are built by ``make metal-views`` and
+``make metal-handoff`` into build/gbr_165_metal/views/, with a manifest of
+their own, and its LEF and four timing models are committed in
+views/gbr_165_metal/. The models are read at a top with ``clk`` at 6.06 ns.
+
+The base has a clock tree of its own, so the mean arrival at the port
+registers moves from release 1.2's, and the chip balances to the figures in
+the following table (sign-off of the metal level, run C3), not to release
+1.2's.
+
+==============  ============  ============  ============
+Clock           Slow (ns)     Typical (ns)  Fast (ns)
+==============  ============  ============  ============
+``clk``         @CLK_S@         @CLK_T@         @CLK_F@
+``cfg_clk``     @CFG_S@         @CFG_T@         @CFG_F@
+==============  ============  ============  ============
+
+The spare cells stay in the layout for later changes of the same kind:
+after release 1.3, 43 islands are untouched and four are partly used
+(spec, section 13). A later metal-only change must start from release
+1.3's final layout, keep the base layers and the upper metals, and be
+routed as section 13.5 of the specification describes.
+
+13 Rebuilding releases 1.0 and 1.1
+===================================
+
+Releases 1.0 and 1.1 rebuild from this checkout to the same netlists, LEF
+and timing models as released, and to layouts that pass the same sign-off.
+Their detailed route on eight threads reaches one of two results, which
+differ in two nets of release 1.0 near (965, 607) um, depending on how the
+router's threads are scheduled (run D2). On free cores it gave the released
+route in every run here, and on other machines or loaded cores it can give
+the other, with other final DEFs, GDS and SPEF for both releases. The GDS
+and SPEF handed off for releases 1.0 and 1.1 are those of their manifests;
+a rebuild is checked against the manifest by checksum, and where it differs
+only in those files, its sign-off stands for the same design. The grade and
+both levels of release 1.3 route on one thread, which repeated in every run.

@@ -1023,7 +1023,7 @@ Cells                                  645          24 x 16 + 8 + 23 x 11
 Area                                   6,087.3 um2  24 x 152.4 + 8 x 69.0 + 23 x 81.6
 Share of the core (1,992,392.6 um2)    0.306%       at most 0.4%
 Utilization at placement               55.8%        inside 54 +- 2%
-Largest distance to an island          @REACH@      about 140 um, round the SRAMs
+Largest distance to an island          137.5 um     about 140 um, round the SRAMs
 =====================================  ===========  ==========================================
 
 The content was fixed in three layouts. The first base (run B1) had whole
@@ -1079,7 +1079,10 @@ cells.
 
 The netlist points were found in the base's final netlist by evaluating
 every net from the Liberty functions on random inputs and comparing it with
-the function needed. Each tap is a net whose wiring lies on Metal1 to Metal4
+the function needed. Net names of the synthesis do not keep their function
+from one layout to the next: in run B3 ``_1752_`` carries the complement of
+``hold_wdata[1]`` where run B1 had it true, so the points are found again on
+each base, and equivalence with the patched synthesis decides. Each tap is a net whose wiring lies on Metal1 to Metal4
 and whose fanout stays within 8. Where the obvious net reaches Metal5 (the
 clear of the sticky bits and the ``STATUS`` decode), an equal function is
 built from two nets below it. The table below maps each new gate to its
@@ -1094,8 +1097,7 @@ lanes 2 to 4 limited   island 20 nand2 1   not-over of lane 2, the output above
 event, low             island 20 o21ai 0   both outputs above, the beat sent (``advance & d2_valid``)
 event                  island 20 nor2 1    the output above on both inputs
 event, low, driven     island 20 inv 1     the output above; drives the wire to island 15
-write data bit 1, low  island 15 inv 0     ``hold_wdata[1]``
-clear                  island 15 nor2 0    the output above, the ``CTRL`` write decode (low)
+clear                  island 15 nor2 0    ``hold_wdata[1]`` (low), the ``CTRL`` write decode (low)
 flag's next state      island 15 o21ai 0   flag (low, from Q_N), clear, event (low)
 flag                   island 15 sdfrbp 0  ``D`` from the gate above
 STATUS read term       island 15 nor2 1    flag (low), decode of addresses 2, 6, 10 and 14 (low)
@@ -1108,18 +1110,18 @@ ID read term           island 14 nor2 0    the output above, the ``ID`` address 
                                            that input in its place, so bit 0 reads 1 at address 0
 =====================  ==================  ========================================================
 
-The change uses 15 spares of four islands. The flag's event logic stands
+The change uses 14 spares of four islands. The flag's event logic stands
 in island 20, near the dose output's compares, the flag in island 15, next
 to the register file, and the read logic in islands 17 and 14. The flag's
 scan link on Q is not touched, since the logic reads Q_N. The event crosses
 about 600 um to the flag, which an ``o21ai_1`` alone drove in 1.33 ns and
-missed setup by 0.148 ns (run X3), so two spare inverters drive that wire.
+missed setup by 0.148 ns (run C2), so two spare inverters drive that wire.
 The ID term first stood in island 12, 220 um from the read multiplexer, and
 missed by 0.286 ns, so it moved to island 14 beside it.
 
 The base's router runs some Metal2 wires of other nets across the islands,
 and a spare input under such a wire has no access once that wire is held.
-Such spares left a short in the change's routing session (run X3), and
+Such spares left a short in the change's routing session (run C2), and
 an input taken from an ``inv`` next to a tie cell left a Metal1 spacing
 fault of that tie's rerouted net against the ground rail, so the map takes
 spares with no held Metal2 wire over their pins and leaves the first
@@ -1144,8 +1146,8 @@ every shape. A tie net whose every input went to the change keeps only its
 driver and needs no wire.
 
 The bound on ``nets_rerouted`` follows from the map: 20 nets gain or lose a
-pin (13 signal nets and 7 tie nets) and 15 nets are new. Every other net is
-held, so the allowance for moved neighbours is 0, and the bound is 35.
+pin (13 signal nets and 7 tie nets) and 14 nets are new. Every other net is
+held, so the allowance for moved neighbours is 0, and the bound is 34.
 Timing repair would use only spare buffers and delay cells, and antennas
 only layer changes or spare diodes; neither was needed (section 13.6).
 

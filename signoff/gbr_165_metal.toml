@@ -114,7 +114,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 35
+max    = 34
 
 # ---------------------------------------------------------------------------
 # Faults
