@@ -338,9 +338,18 @@ the following table (sign-off of the metal level, run C3), not to release
 ==============  ============  ============  ============
 Clock           Slow (ns)     Typical (ns)  Fast (ns)
 ==============  ============  ============  ============
-``clk``         @CLK_S@         @CLK_T@         @CLK_F@
-``cfg_clk``     @CFG_S@         @CFG_T@         @CFG_F@
+``clk``         2.405         1.550         1.076
+``cfg_clk``     0.408         0.263         0.177
 ==============  ============  ============  ============
+
+The insertion delay at the latest leaf register is 2.506 ns at the slow
+corner, and the port registers lie within 0.347 ns of the mean arrival.
+Power at the typical corner from the ``workload`` run at 6.06 ns is
+105.5 mW, of which 45.1 mW in the SRAMs. The models give the fast-corner
+hold requirement of ``s_axis_tvalid`` 12.4 ps from the block's own
+sign-off, where the view check allows 10 ps, so the top should keep 12.4 ps
+of hold margin at that input; every other input and output is within the
+allowance of section 2.
 
 The spare cells stay in the layout for later changes of the same kind:
 after release 1.3, 43 islands are untouched and four are partly used

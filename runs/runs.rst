@@ -47,6 +47,15 @@ D1     f919f0a  5      repeats     --         --        --        0            -
 G1b    bd58e7e  5      sign-off    +0.267     0         +0.028    0            0    622,356     g1_grade_layout.rst
 S6     f2e245a  5      sign-off    +0.267     0         +0.028    0            0    622,356     s6_release_1_2.rst
 S7     f2e245a  5      release     +0.267     0         +0.028    0            0    622,356     s6_release_1_2.rst
+D2     f3bff8a  5      repeats     --         --        --        --           --   --          d2_route_repeat.rst
+S8     f3bff8a  5      sign-off    +0.267     0         +0.028    0            0    622,356     s8_release_1_2_rebuild.rst
+N1     f3bff8a  5      notch       --         --        --        --           --   --          n1_notch_stage.rst
+B1     0253951  5      sign-off    --         --        --        0            0    --          b1_spare_base.rst
+B2     84573bc  5      routed      +0.149     0         +0.057    0            --   --          b1_spare_base.rst
+B3     45ebc10  5      sign-off    +0.220     0         +0.068    0            0    628,590     b1_spare_base.rst
+C1     7c6aff3  5      metal ECO   --         --        --        --           --   --          c1_metal_eco.rst
+C2     d0b69ee  5      metal ECO   -0.286     -0.434    +0.065    --           --   --          c1_metal_eco.rst
+C3     d900e5e  5      sign-off    +0.220     0         +0.068    --           0    628,590     c1_metal_eco.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -74,3 +83,12 @@ S6 and S7 are the clean sign-off and the release runs of all three levels
 at the release 1.2 commit; their rows give the grade, whose layout equals
 G1b's, while releases 1.0 and 1.1 gave the figures of S5 again.
 
+
+From B1 on, the rows give release 1.3. D2 repeats the detailed route of
+release 1.0 from one global route, and S8 is a clean sign-off of the
+release 1.2 commit on a new machine, whose row gives the grade. N1 tried a
+general cure of the grade's Metal1 notch. B1 to B3 are layouts of the base
+with spare cells (``gbr_165_spare``); B1 was judged by sign-off and the own
+checks, B2 by the flow and the own checks. C1 to C3 are the metal-only
+change on the base (``gbr_165_metal``), which routes only its own nets, so
+no overflow figure applies; C2 gives the flow's figures of its timing miss.

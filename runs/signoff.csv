@@ -37,6 +37,44 @@ gbr_165,setup_slack_ns,0.266592
 gbr_165,synth_cells,34391
 gbr_165,timed_endpoints,19334
 gbr_165,wire_length_um,2.56596e+06
+gbr_165_metal,bench_full_end_ns,54728
+gbr_165_metal,bench_full_start_ns,19513
+gbr_165_metal,bench_idle_end_ns,68281
+gbr_165_metal,bench_idle_start_ns,65281
+gbr_165_metal,bench_skid_beats,2
+gbr_165_metal,bench_throughput_pct,99
+gbr_165_metal,cell_area_um2,628590
+gbr_165_metal,core_area_um2,1.99239e+06
+gbr_165_metal,die_area_um2,2.05359e+06
+gbr_165_metal,excepted_endpoints,2637
+gbr_165_metal,exceptions,12
+gbr_165_metal,hold_slack_ns,0.067607
+gbr_165_metal,max_delays_ns,6.06
+gbr_165_metal,period_ns,6.06
+gbr_165_metal,power_mw,105.534
+gbr_165_metal,setup_slack_ns,0.220077
+gbr_165_metal,synth_cells,34264
+gbr_165_metal,timed_endpoints,19368
+gbr_165_metal,wire_length_um,2.57457e+06
+gbr_165_spare,bench_full_end_ns,54728
+gbr_165_spare,bench_full_start_ns,19513
+gbr_165_spare,bench_idle_end_ns,68281
+gbr_165_spare,bench_idle_start_ns,65281
+gbr_165_spare,bench_skid_beats,2
+gbr_165_spare,bench_throughput_pct,99
+gbr_165_spare,cell_area_um2,628590
+gbr_165_spare,core_area_um2,1.99239e+06
+gbr_165_spare,die_area_um2,2.05359e+06
+gbr_165_spare,excepted_endpoints,2633
+gbr_165_spare,exceptions,12
+gbr_165_spare,hold_slack_ns,0.067607
+gbr_165_spare,max_delays_ns,6.06
+gbr_165_spare,period_ns,6.06
+gbr_165_spare,power_mw,105.507
+gbr_165_spare,setup_slack_ns,0.220151
+gbr_165_spare,synth_cells,34391
+gbr_165_spare,timed_endpoints,19366
+gbr_165_spare,wire_length_um,2.56953e+06
 gbr_dose_max,bench_full_end_ns,65168
 gbr_dose_max,bench_full_start_ns,22922
 gbr_dose_max,bench_idle_end_ns,80764
