@@ -82,8 +82,8 @@ Hold, ``shift``                    +0.220      +0.116      +0.068
 
 Setup and hold in ``func`` equal the base's, so no rerouted net took a
 neighbour's margin. Setup in ``shift`` fell from +1.065 to +0.596 ns at the
-slow corner, on a path through the new read logic while ``scan_en`` is
-held in shift.
+slow corner, on the path from the register port's address into
+``read_hold_q[0]`` through the new ID term, timed in shift mode.
 
 =====================================  ===================================================
 Figure                                 C3
