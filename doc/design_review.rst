@@ -365,22 +365,22 @@ method, and the plan was changed as below.
    * - H1
      - serious
      - The spare flop that takes the flag has a Q net already, its scan link. The dose ceiling ECO's routing destroys each touched net's wire, routes it again up to Metal5 and moves neighbours and clock trunks aside (343 nets rerouted for about 275 touched), so the frozen Metal5 fails or a moved trunk takes the base's fast-corner hold.
-     - The change routes in a session of its own from the patched DEF with every other net held as special wiring, on Metal1 to Metal4 only, and is spliced into the DEF. The flag reads Q_N, so its scan link is not touched. Taps were chosen among nets without Metal5 wiring. Touched nets are routed again as a whole below Metal5 rather than extended (spec 13.5). ``nets_rerouted`` is bounded at the 33 nets of the map.
+     - The change routes in a session of its own from the patched DEF with every other net held as special wiring, on Metal1 to Metal4 only, and is spliced into the DEF. The flag reads Q_N, so its scan link is not touched. Taps were chosen among nets without Metal5 wiring. Touched nets are routed again as a whole below Metal5 rather than extended (spec 13.5). ``nets_rerouted`` is bounded at the 34 nets of the map.
      - metal level's frozen check (Metal5, TopMetal1, Via4, TopVia1), goals, hold at every corner and mode (run C3)
    * - H2
      - serious
      - On a plain 200 um grid the channels between the SRAMs are missed, and a count-memory read register in mid-channel is 298 um from an island. The channel register hook also ignores cells already placed.
      - A row of islands along each channel, placed after the channel registers on free sites, and distances measured round the SRAMs.
-     - spare check's largest distance (138.0 um), floorplan check on the base's placement
+     - spare check's largest distance (137.5 um, run B3), floorplan check on the base's placement
    * - H3
      - serious
      - FIRM spares are set back to PLACED by the release's post-placement hook, so later steps can move or resize them, and a dont_touch flop stops the tree builder.
      - Placement status LOCKED, dont_touch on gates and ties only, insertion in the base's own hook ahead of the placement that stitches the chains, and a spare check of kind and place against the insertion list.
-     - spare check on the base's and the change's final DEF, planted fault ``spare_moved``
+     - spare check on the base's and the change's final DEF, planted faults ``spare_moved`` and ``spare_input_untied``
    * - H4
      - minor
      - An island ties 24 inputs and needs three ties at the fanout limit of 8. 36 full islands take 0.40% of the core and place the base at about 55.9%, at the edge of the floorplan check's window.
-     - Three ties an island. The count and area are derived ahead of the grid (spec 13.2): 47 islands, a flop in every fifth, 0.394% of the core, 55.8% at placement. No window was widened.
+     - Three ties to a whole island, two to a gate island. The count and area are derived in spec 13.2: 47 islands, 24 whole (8 with a flop) beside the stack and 23 gate islands elsewhere, 0.306% of the core, 55.8% at placement, after whole islands everywhere had placed at 56.1% (run B2). No window was widened.
      - floorplan check on the base's placement, spare check's tie fanout, sign-off's electrical check
    * - H5
      - minor

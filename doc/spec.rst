@@ -985,7 +985,9 @@ The base's settings (flow/gbr_165_spare.mk) include the grade's and add
 only the spare insertion. Its synthesis, floorplan, tree, repair margins
 and single-thread router are the grade's. No file that releases 1.0 to 1.2
 read was changed except the Makefile, whose new targets stand beside the
-old ones; run S8 compares the rebuilt released files by checksum.
+old ones, and the copy of tests/ in the dose ceiling's patched source, which
+now also holds the new levels' fault generators that it does not run. Run
+S9 compares the rebuilt released files by checksum.
 
 13.2 Spare islands
 ------------------
@@ -1169,6 +1171,6 @@ Spare moved                      ``spare_00_nand2_0`` one site along its row    
 Spare input untied               one spare input on ``rst_n``                    spare check (tied inputs)   yes
 Flag at the ceiling              ``over`` taken as greater or equal              bench                       no
 Clear over an event              ``clamped_q <= (event | clamped_q) & ~clear``   bench                       no
-New cell for a spare             ``spare_19_nand2_0`` replaced by a new cell     frozen                      no
+New cell for a spare             ``spare_20_nand2_0`` replaced by a new cell     frozen                      no
 Wire moved on Metal5             one Metal5 segment two tracks up                frozen (Metal5)             no
 ===============================  ==============================================  ==========================  =======

@@ -136,7 +136,7 @@ fails = "bench"
 # each written into the final DEF of the change
 [[fault]]
 name  = "spare_replaced"
-build = "python3 tests/cases/spare_replaced.py --def build/gbr_165_metal/eco/results/6_final.def --out build/gbr_165_metal/eco/results/6_final.def"
+build = "python3 tests/cases/spare_replaced.py --cell spare_20_nand2_0 --def build/gbr_165_metal/eco/results/6_final.def --out build/gbr_165_metal/eco/results/6_final.def"
 fails = "frozen"
 
 [[fault]]

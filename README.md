@@ -81,7 +81,43 @@ unless a project check is named. They are at the slow corner (1.08 V,
 
 ## Status
 
-@STATUS@
+Both levels of release 1.3 passed the whole sign-off in the working
+build: `gbr_165_spare` (run B3) with **SIGNOFF PASS**, 30 checks, and
+`gbr_165_metal` (run C3) with **SIGNOFF PASS**, 32 checks including the
+frozen base layers and upper metals, equivalence with the patched
+synthesis, the goals of the change and its four planted faults. Every own
+check passed on the base, the spare check included. On the change every own
+check passed but the view timing check, which finds the models' fast-corner
+hold at `s_axis_tvalid` 12.4 ps from sign-off against its 10 ps; this
+stands in signoff/pending, and the integration notes give the top that
+margin. @S9@
+
+Closed in release 1.3: spare islands on a grid beside the SRAM stack and
+along each channel, inserted LOCKED ahead of placement and checked by the
+project's spare check (runs B1 to B3); the `CLAMPED` flag and `ID` 0x03 in
+the RTL, model, model tests and bench (two new runs, no surviving mutant);
+the metal-only change on 14 spares with 34 nets routed on Metal1 to Metal4
+in a session where every other wire is held (runs C1 to C3); the review
+findings H1 to H5, h1 and h2 (doc/design_review.rst); the study of the
+release route's dependence on the router's threads (run D2); a clean
+rebuild of release 1.2 on this machine equal to the release by checksum
+(run S8).
+
+Open and known weaknesses: the view timing spread above; a Metal1 notch of
+the kind found in run G1 is caught by sign-off but not cured by the flow,
+since the kit's own Metal1 rules do not flag it (run N1); the change
+routes each touched net again below Metal5 instead of adding a branch to
+its held wiring (spec 13.5); spare pins under held Metal2 wires of the
+base are not reachable, so later changes must choose their spares as the
+map does; net names of the synthesis do not keep their function from one
+layout to the next, so a later change must find its taps again on its base;
+releases 1.0 and 1.1 rebuild to one of two detailed routes (run D2); the
+earlier weaknesses of release 1.2 stand (IR from ideal pins or an assumed
+bump plan, no test access to the SRAMs, an unobservable count offset,
+arithmetic points of sign-off's rtl check left to random cycles and proved
+by the own check, four crossing exceptions lost before the tree, lumped
+input wires in the models, long scan links of the dose ceiling ECO, no
+start-to-first-beat latency in the specification).
 
 ## Releases
 
