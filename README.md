@@ -111,7 +111,13 @@ its held wiring (spec 13.5); spare pins under held Metal2 wires of the
 base are not reachable, so later changes must choose their spares as the
 map does; net names of the synthesis do not keep their function from one
 layout to the next, so a later change must find its taps again on its base;
-releases 1.0 and 1.1 rebuild to one of two detailed routes (run D2); the
+releases 1.0 and 1.1 rebuild to one of two detailed routes (run D2);
+mutant draws other than sign-off's default (seeds 2 to 8) left 36
+surviving mutants in logic of release 1.2 (band writer, footprint
+generator, lanes, rounding, flops without a reset) and none in the flag,
+and they were not chased; the bench's collision run judges the flag's
+clear against DONE's timing, so a fault shared by both would pass it (the
+planted fault of a clear that wins was caught); the
 earlier weaknesses of release 1.2 stand (IR from ideal pins or an assumed
 bump plan, no test access to the SRAMs, an unobservable count offset,
 arithmetic points of sign-off's rtl check left to random cycles and proved
