@@ -90,7 +90,23 @@ check passed on the base, the spare check included. On the change every own
 check passed but the view timing check, which finds the models' fast-corner
 hold at `s_axis_tvalid` 12.4 ps from sign-off against its 10 ps; this
 stands in signoff/pending, and the integration notes give the top that
-margin. @S9@
+margin.
+
+Run S9, a clean `make signoff` of commit d900e5e from a fresh checkout
+(137 minutes, 20 GB), rebuilt all five levels: `gbr`, `gbr_dose_max` and
+`gbr_165` gave **SIGNOFF PASS** (32, 33 and 33 checks), and the two new
+levels passed every check but their record, whose rows in runs/signoff.csv
+came in a later commit. Every layout, the released ones included, rebuilt
+equal to its release or working run by checksum, and every own check passed
+but the view timing check above. Run S10, `signoff run ... --release` of the change on S9's build at
+commit 81f0726 (documents, records and pending list only since d900e5e),
+gave **SIGNOFF PASS** at `gbr_165_metal`, 33 checks, with all 4 planted
+faults caught. Release 1.3 is therefore not
+signed off in full: the release runs of `gbr`, `gbr_dose_max`, `gbr_165`
+and `gbr_165_spare` at this commit were not run, and the view timing spread
+is open. The records are runs/b1_spare_base.rst, runs/c1_metal_eco.rst,
+runs/s9_release_1_3.rst, runs/d2_route_repeat.rst, runs/s8_release_1_2_rebuild.rst
+and runs/n1_notch_stage.rst.
 
 Closed in release 1.3: spare islands on a grid beside the SRAM stack and
 along each channel, inserted LOCKED ahead of placement and checked by the
