@@ -46,6 +46,11 @@ PNR_CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export REPAIR_SETTINGS_TCL = tools/repair_settings.tcl
 export REPAIR_TIMING_ARGS  = -hold_missed_only
 
+# Timer settings that a level's views may name (VIEW_SETTINGS of its
+# views), sourced before its timing models are written. Not exported, so
+# that the views of earlier releases are written as they were.
+VIEW_SETTINGS_TCL = tools/view_settings.tcl
+
 # $(1) cores, $(2) threads, $(3) work folder, $(4) results folder. A speed
 # grade names its own settings in FLOW_CONFIG.
 FLOW_CONFIG ?= flow/config.mk
