@@ -253,8 +253,9 @@ CLK_PERIOD_NS ?= 7.27
 # Views of one level, with its hand-off set, committed copies and timing
 # check. $(1) prefix of the level's targets, $(2) variable of its views
 # folder, which $(2)_LAYOUT (final layout without extension), $(2)_SIGNOFF
-# (sign-off folder), $(2)_SUMMARY (printed lines of that run) and
-# $(2)_COMMITTED (committed copies) extend
+# (sign-off folder), $(2)_SUMMARY (printed lines of that run),
+# $(2)_COMMITTED (committed copies) and $(2)_SETTINGS (timer settings of
+# the models, if any) extend
 define level-views
 .PHONY: $(1)views $(1)handoff $(1)release-views $(1)view-timing
 
@@ -276,9 +277,10 @@ $($(2))/gbr_fast.spef: $($(2))/gbr_slow.spef ;
 $($(2))/slow.done $($(2))/fast.done: $($(2))/%.done: $($(2))/gbr_%.spef
 $($(2))/shift_slow.done $($(2))/shift_fast.done: $($(2))/shift_%.done: $($(2))/gbr_%.spef
 
-$($(2))/%.done: $($(2)_LAYOUT).odb $($(2))/gbr_views.sdc flow/views.tcl
+$($(2))/%.done: $($(2)_LAYOUT).odb $($(2))/gbr_views.sdc flow/views.tcl $($(2)_SETTINGS)
 	$$(call run-pnr,flow/views.tcl,VIEW=$$* VIEW_TARGET=$(1)views DESIGN_FILE=$$< VIEW_DIR=$$(@D) \
-	  VIEW_SDC=$$(@D)/gbr_views.sdc) > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+	  VIEW_SDC=$$(@D)/gbr_views.sdc VIEW_SETTINGS=$($(2)_SETTINGS)) > $$(@D)/$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/$$*.log; exit 1; }
 	touch $$@
 
 $($(2))/gbr.gds: $($(2)_LAYOUT).gds
@@ -904,6 +906,11 @@ METAL_VIEWS_LAYOUT    = $(METAL_RESULTS)/6_final
 METAL_VIEWS_SIGNOFF   = build/signoff/gbr_165_metal
 METAL_VIEWS_SUMMARY   = $(METAL_BUILD)/signoff_summary.txt
 METAL_VIEWS_COMMITTED = views/gbr_165_metal
+
+# The models time the inputs of a gate one by one, as sign-off does, since
+# the router's timer read an early edge on the s_axis_tvalid hold path
+# 11 ps fast where two inputs follow that signal (run K1)
+METAL_VIEWS_SETTINGS  = $(VIEW_SETTINGS_TCL)
 
 ifeq ($(FLOW_CONFIG),$(SPARE_CONFIG))
 $(eval $(call level-views,metal-,METAL_VIEWS))

@@ -345,11 +345,12 @@ Clock           Slow (ns)     Typical (ns)  Fast (ns)
 The insertion delay at the latest leaf register is 2.506 ns at the slow
 corner, and the port registers lie within 0.347 ns of the mean arrival.
 Power at the typical corner from the ``workload`` run at 6.06 ns is
-105.5 mW, of which 45.1 mW in the SRAMs. The models give the fast-corner
-hold requirement of ``s_axis_tvalid`` 12.4 ps from the block's own
-sign-off, where the view check allows 10 ps, so the top should keep 12.4 ps
-of hold margin at that input; every other input and output is within the
-allowance of section 2.
+105.5 mW, of which 45.1 mW in the SRAMs. Every input and output of the
+models is within the allowance of section 2 of the block's own sign-off.
+The models time the inputs of a gate one by one, as sign-off does. Written
+with the router's default, they had asked for 12.4 ps more hold at
+``s_axis_tvalid`` than sign-off, which was safe but needless, and no hold
+margin beyond section 2's is needed at that input.
 
 The spare cells stay in the layout for later changes of the same kind:
 after release 1.3, 43 islands are untouched and four are partly used

@@ -1162,10 +1162,10 @@ sign-off with its ``[frozen]`` table and goals, its equivalence with the
 patched synthesis and its rtl check against the patched RTL, and the own
 checks on its layout and patched sources, the final equivalence proof
 included. Its LEF has release 1.2's outline and all 209 pins with the same
-places, layers and shapes. The view timing check finds the models'
-fast-corner hold at ``s_axis_tvalid`` 12.4 ps from sign-off against its
-10 ps, which stays open (run C3). The faults of the two levels are listed
-below.
+places, layers and shapes. Its timing models are written with the inputs
+of a gate timed one by one, as sign-off's timer does, and the view timing
+check finds all 1,536 figures within its tolerance (run K1). The faults of
+the two levels are listed below.
 
 ===============================  ==============================================  ==========================  =======
 Fault                            Bad input                                       Caught by                   Release

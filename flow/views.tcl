@@ -53,6 +53,11 @@ if {$model_corner in {slow fast}} {
 
   # The model holds the tree's own latency, not that of the source
   set_clock_latency -source 0 [all_clocks]
+
+  # Timer settings of the level's models, where it names any
+  if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+    source $::env(VIEW_SETTINGS)
+  }
   write_timing_model -library_name gbr_$kind -cell_name gbr $dir/gbr_$kind.lib
   release_view $dir/gbr_$kind.lib "/* %s */"
 }

@@ -106,12 +106,12 @@ Idle / full load                       8.3% (4.99 / 60.04 mW)
 
 The view timing check compared 1,536 figures of the models with sign-off
 and found two outside its tolerance: the hold at ``s_axis_tvalid`` at the
-fast corner, in both modes, reads -0.800 ns in the models and -0.812 ns in
-sign-off, 12.4 ps apart against 10 ps. The change does not touch that
-input, and the grade's models passed the same check, so the spread comes
-from the base's layout of the input, whose wire the models lump into the
-pin. It stands in signoff/pending, and the integration notes give the top
-12.4 ps of hold margin there. No second attempt was made.
+fast corner, in both modes, reads -0.812 ns in the models and -0.800 ns in
+sign-off, 12.4 ps apart against 10 ps. (An earlier version of this record
+had the two figures the other way round.) The change does not touch that
+input, and the grade's models passed the same check. Run K1 later found
+the cause in how the router's timer reads one gate of the base's layout,
+not in the input's wire, and cured it in the change's view settings.
 
 The picture doc/images/gbr_165_metal.png shows the used spares and the
 routed nets (``make metal-picture``). The views of run C3 and their

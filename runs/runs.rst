@@ -58,6 +58,7 @@ C2     d0b69ee  5      metal ECO   -0.286     -0.434    +0.065    --           -
 C3     d900e5e  5      sign-off    +0.220     0         +0.068    --           0    628,590     c1_metal_eco.rst
 S9     d900e5e  5      sign-off    +0.220     0         +0.068    --           0    628,590     s9_release_1_3.rst
 S10    81f0726  5      release     +0.220     0         +0.068    --           0    628,590     s9_release_1_3.rst
+K1     d900e5e  5      views       --         --        --        --           --   --          k1_view_timing_spread.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -95,4 +96,5 @@ checks, B2 by the flow and the own checks. C1 to C3 are the metal-only
 change on the base (``gbr_165_metal``), which routes only its own nets, so
 no overflow figure applies; C2 gives the flow's figures of its timing miss.
 S9 is the clean sign-off of all five levels, and S10 the release run of the
-change on S9's build; their rows give the change.
+change on S9's build; their rows give the change. K1 wrote the change's
+timing models again on S9's layout and read them against S9's sign-off.

@@ -29,8 +29,8 @@ Level             Sign-off                                              Own chec
 The record check failed at both new levels because runs/signoff.csv got
 their rows only in a later commit (44a14da), from the working build's runs
 B3 and C3. The view timing check of the change failed on the fast-corner
-hold at ``s_axis_tvalid`` (12.4 ps against 10 ps), as in run C3; it stands
-in signoff/pending from that later commit on. The final equivalence proof
+hold at ``s_axis_tvalid`` (12.4 ps against 10 ps), as in run C3; it stood
+in signoff/pending from that later commit on, until run K1 cured it. The final equivalence proof
 (eqcheck, exit 0) passed at all five levels.
 
 Every layout rebuilt equal to the releases and to the working build by
