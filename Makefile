@@ -922,7 +922,7 @@ metal-views metal-handoff metal-release-views metal-view-timing: metal-source
 endif
 
 # Pictures: the base with its spare islands, and the change with its used
-# spares and routed nets
+# spares, their islands by number, the untouched islands and the routed nets
 .PHONY: spare-picture metal-picture
 
 spare-picture: $(SPARE_BUILD)/gbr_165_spare.png
@@ -935,9 +935,7 @@ $(SPARE_BUILD)/gbr_165_spare.png: $(SPARE_RESULTS)/6_final.def flow/picture_spar
 	  || { tail -20 $@.log; exit 1; }
 	grep '^picture_spares:' $@.log
 
-$(METAL_BUILD)/gbr_165_metal.png: $(METAL_RESULTS)/6_final.def flow/picture_spares.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ SPARE_USED_FILE=$(METAL_RESULTS)/spares_used.txt \
-	  SPARE_NETS_FILE=$(METAL_RESULTS)/metal_nets.txt \
-	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_spares.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
-	grep '^picture_spares:' $@.log
+$(METAL_BUILD)/gbr_165_metal.png: $(METAL_RESULTS)/6_final.def flow/picture_change.py
+	$(PYTHON) flow/picture_change.py --def $< --lef $(LAYOUT_LEFS) --used $(METAL_RESULTS)/spares_used.txt \
+	  --nets $(METAL_RESULTS)/metal_nets.txt --image $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^picture_change:' $@.log

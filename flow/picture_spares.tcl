@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture_spares.tcl    Layout with spare islands or used spares highlighted
+# picture_spares.tcl    Layout with its spare islands highlighted
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -11,28 +11,14 @@ foreach lef [glob $platform/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef] {
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
-# Spares in one colour. With a list of used spares and routed nets, only
-# those are shown, the nets in a second colour.
-proc read_names {path} {
-  set file [open $path]
-  set names [split [string trim [read $file]] "\n"]
-  close $file
-  return $names
-}
-
-if {[info exists ::env(SPARE_USED_FILE)]} {
-  set cells [read_names $::env(SPARE_USED_FILE)]
-  set nets [read_names $::env(SPARE_NETS_FILE)]
-} else {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      lappend cells [$inst getName]
-    }
+# Spares in one colour
+set cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend cells [$inst getName]
   }
-  set nets {}
 }
-puts "picture_spares: [llength $cells] cells and [llength $nets] nets highlighted"
+puts "picture_spares: [llength $cells] cells highlighted"
 if {[llength $cells] == 0} {
   error "picture_spares: no spare cells in $::env(DEF_FILE)"
 }
@@ -48,9 +34,6 @@ gui::show {
   gui::set_display_controls "Misc/Instances/*" visible false
   foreach name $cells {
     gui::highlight_inst $name 0
-  }
-  foreach name $nets {
-    gui::highlight_net $name 1
   }
   save_image -width 800 $::env(IMAGE_FILE)
 } false

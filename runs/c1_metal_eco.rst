@@ -114,5 +114,7 @@ the cause in how the router's timer reads one gate of the base's layout,
 not in the input's wire, and cured it in the change's view settings.
 
 The picture doc/images/gbr_165_metal.png shows the used spares and the
-routed nets (``make metal-picture``). The views of run C3 and their
+routed nets (``make metal-picture``). It was drawn again from run S9's
+layout, which equals C3's, with the used spares enlarged and their islands
+numbered, and the untouched islands outlined faintly. The views of run C3 and their
 checksums are in the README.

@@ -23,8 +23,11 @@ arrival.
 commit 45ebc10, drawn by `make spare-picture`): the SRAM stack at the
 center, whole islands in the grids west and east of it, gate islands in the
 strips, beside the count memories and along the three pin channels.
-doc/images/gbr_165_metal.png shows the 14 spares and 34 nets of the change
-(`make metal-picture`).*
+doc/images/gbr_165_metal.png shows the change of run C3 as rebuilt in run
+S9 (`make metal-picture`): its 14 spares as enlarged red markers in islands
+14, 15, 17 and 20, outlined in white and numbered, the 43 untouched islands
+outlined faintly, and the 33 routed nets in yellow (the 34th, a tie net left
+with its driver alone, has no wire).*
 
 ## What the chip takes
 
