@@ -52,8 +52,16 @@ one, the router's slack to that endpoint rose from +0.2154 ns to
 
 The pin-to-register wire is not the cause. The input net carries 2.0 fF of
 wire and 2.7 fF of pins (the delay cell and the port diode), and its Elmore
-delay is 0.03 ps. Release 1.2's models passed the same check with the same
-setting left at its default, but its layout of that input was not traced.
+delay is 0.03 ps.
+
+Release 1.2's layout of the same input was read the same way (run S9's
+build of ``gbr_165``). There the port's delay cell drives the NAND2 of
+``u_stream_in.write_pointer`` directly, with a slow edge (80 ps), the
+router's worst hold endpoint is that register, as in sign-off, and timing
+the inputs one by one changes nothing (+0.2324 ns both ways). In the base
+of release 1.3 the repair put two inverters behind the delay cell, whose
+sharper edge brings the AOI22 path to ``entry[1][63]`` within a few
+picoseconds of the ``write_pointer`` path and exposes the difference.
 
 A model written by OpenROAD's own ``write_timing_model`` from the final
 DEF was tried as well. It gave scalar checks without slew tables and
