@@ -410,3 +410,26 @@ found the cases below.
      - A clean build of release 1.2 on another machine gave release 1.0 and 1.1 a routed database different from the released one (the second such build after run S4), while every earlier stage was equal.
      - The detailed route at eight threads reaches one of two results, two nets apart, by the timing of its threads; one thread repeats but gives the other result (run D2). No setting keeps the released bytes, so the integration notes (section 13) state that the rebuilt layouts pass the same sign-off and equal the release in netlist, LEF and models, and that the handed-off GDS and SPEF are the manifests'. The new levels route on one thread.
      - run D2; run S8 (released bytes rebuilt on free cores)
+
+11 Findings of the release 1.3 review
+=====================================
+
+A reading of release 1.3's records, scripts, spare map, notes and pictures
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - k1
+     - The change's models gave the fast hold at ``s_axis_tvalid`` 12.4 ps from sign-off, and neither the record nor the integration notes said which side was stricter or why. Record C1 had the two figures the wrong way round.
+     - The models were the stricter side (-0.812 ns against -0.800 ns), so no margin was needed at the top. The cause is an AOI22 on that input's early path whose inputs both follow the signal, which the router's timer times as switching together and sign-off's timer does not. The change's models are written with the inputs of a gate timed one by one (its own view settings), and are 0.5 ps from sign-off there. The views of releases 1.0 to 1.2 are written as before. Record C1 is corrected.
+     - view timing check on the change's models (run K1), rebuilt checks of every level
+   * - k2
+     - The change's picture showed its 34 nets, but the 14 used spares were too small to see and the islands left for later changes were not shown.
+     - The picture is drawn from the final DEF with each used spare as an enlarged marker, the four used islands outlined and numbered (14, 15, 17 and 20), and the 43 untouched islands outlined faintly.
+     - doc/images/gbr_165_metal.png (``make metal-picture``)
