@@ -433,3 +433,7 @@ found the cases below.
      - The change's picture showed its 34 nets, but the 14 used spares were too small to see and the islands left for later changes were not shown.
      - The picture is drawn from the final DEF with each used spare as an enlarged marker, the four used islands outlined and numbered (14, 15, 17 and 20), and the 43 untouched islands outlined faintly.
      - doc/images/gbr_165_metal.png (``make metal-picture``)
+   * - k3
+     - The bench's collision run judged the flag only against the step of DONE, so a fault that moved both by the same number of cycles passed it.
+     - Every ``STATUS`` read of the run is held to the flag that the bench predicts for the ``clk`` edge of its access, from the clamping beats that the sink saw and the edge of the last clear, beside the existing margins and the comparison with DONE. The run fails if an access of the sweep is not at that timing or if fewer than 160 reads were judged so. A fault that sets DONE and ``CLAMPED`` two cycles late passed the old bench in all 16 runs and fails the new collision run. The two earlier flag faults still fail, and mutants (30 of 30) and coverage (lines 99.7%, branches 98.9%) pass.
+     - bench run ``clash``, planted fault ``status_events_late`` of level ``gbr_165_metal``

@@ -577,6 +577,29 @@ keeps its ceiling, ``regs`` reads ``DOSE_MAX`` and the ``ID`` version, and
 not clamped until the host writes the ceiling again. The first access after
 each reset reads or writes ``DOSE_MAX``.
 
+The bench of release 1.3 is the copy with the flag's patches as well. Its
+case records carry the clamping beats of each strip, and it adds the runs
+below.
+
+===============  ==========================================================================
+Run              Contents
+===============  ==========================================================================
+``clamped``      ``CLAMPED`` after reset, kept through reads and refused or accepted
+                 starts, cleared by ``CLEAR`` alone, with ``START`` and while ``BUSY``,
+                 kept by ``cfg_rst_n`` and cleared by ``rst_n``, set by a clamping beat
+                 held back by a stop, and left clear by ceilings equal to the highest dose
+``clash``        Reads and clears of ``STATUS`` swept one ``clk`` edge at a time over a
+                 strip's only clamping beat, each read held to the flag predicted for
+                 the ``clk`` edge of its access, and the steps of ``DONE`` and
+                 ``CLAMPED`` compared
+===============  ==========================================================================
+
+In ``clash`` the core performs an access on the third ``clk`` edge after
+the port's request level, which rises on the second ``cfg_clk`` edge after
+``cfg_req``. The bench predicts from that edge, so the run holds only with
+the port idle and a ``clk`` period below a third of ``cfg_clk``'s, and it
+is listed at 6.06 ns only.
+
 The sign-off command also runs a draw of mutants against these runs, and
 measures their coverage of the RTL's lines and branches.
 
@@ -1174,6 +1197,7 @@ Spare moved                      ``spare_00_nand2_0`` one site along its row    
 Spare input untied               one spare input on ``rst_n``                    spare check (tied inputs)   yes
 Flag at the ceiling              ``over`` taken as greater or equal              bench                       no
 Clear over an event              ``clamped_q <= (event | clamped_q) & ~clear``   bench                       no
+DONE and flag late               DONE and CLAMPED set two clk cycles late        bench (collision run)       no
 New cell for a spare             ``spare_20_nand2_0`` replaced by a new cell     frozen                      no
 Wire moved on Metal5             one Metal5 segment two tracks up                frozen (Metal5)             no
 ===============================  ==============================================  ==========================  =======

@@ -132,6 +132,13 @@ patch = "tests/cases/clear_over_clamp.patch"
 build = "make metal-source"
 fails = "bench"
 
+# DONE and CLAMPED set together two cycles late, which only the clash run's
+# exact flag of each access edge catches
+[[fault]]
+patch = "eco/clamped/faults/status_events_late.patch"
+build = "make metal-source"
+fails = "bench"
+
 # A new cell in place of a used spare, and a wire moved on a held layer,
 # each written into the final DEF of the change
 [[fault]]

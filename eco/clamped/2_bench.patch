@@ -90,7 +90,7 @@
      end
      if (port)
        cfg_rst_n = 1'b0;
-@@ -264,6 +269,66 @@
+@@ -264,6 +269,121 @@
    end
  
    // --------------------------------------------------------------------------
@@ -109,9 +109,56 @@
 +    return 2.0 * period_ns;
 +  endfunction
 +
++  // Exact flag of the clash run. The port takes cfg_req on the next cfg_clk
++  // edge and raises its request level on the one after. Behind two
++  // synchronizer stages the core performs the access on the third clk edge
++  // after the level, where a clear acts and the read data is loaded. This
++  // holds only when the port is back in IDLE, which at a clk period below a
++  // third of cfg_clk's is the case three cfg_clk edges after cfg_ack fell.
++  realtime access_edge  = 0;
++  bit      access_exact = 0;
++  realtime ack_fall     = -1.0e9;
++  realtime clear_edge   = 0;
++  bit      clear_exact  = 1;
++  bit      clamp_exact  = 0;
++  int      exact_reads  = 0;
++
++  always @(negedge cfg_ack)
++    ack_fall = $realtime;
++
++  initial forever begin
++    realtime level;
++    @(posedge cfg_req);
++    access_exact = 3.0 * period_ns < 2.0 * CFG_HALF_NS
++                   && $realtime > ack_fall + 5.0 * CFG_HALF_NS - 0.001;
++    repeat (2) @(posedge cfg_clk);
++    level = $realtime;
++
++    // A clk edge in the time step of the level does not take it
++    do
++      @(posedge clk);
++    while ($realtime <= level);
++    repeat (2) @(posedge clk);
++    access_edge = $realtime;
++  end
++
++  // Value that a read on clock_edge sees: a beat launched half a period before
++  // the sink saw it sets the flag on that edge, which a clear on the same
++  // edge leaves set
++  function automatic bit clamped_before(input realtime clock_edge);
++    foreach (sink.clamp_times[number]) begin
++      realtime launch = sink.clamp_times[number] - period_ns / 2.0;
++      if (launch > clear_edge - period_ns / 4.0 && launch < clock_edge - period_ns / 4.0)
++        return 1;
++    end
++    return 0;
++  endfunction
++
 +  function automatic void note_clear(input realtime first, input realtime last);
 +    clear_begin = first;
 +    clear_end   = last;
++    clear_edge  = access_edge;
++    clear_exact = access_exact;
 +    while (sink.clamp_times.size() > 0 && sink.clamp_times[0] < first - clamp_margin())
 +      void'(sink.clamp_times.pop_front());
 +  endfunction
@@ -121,6 +168,8 @@
 +    sink.clamp_times.delete();
 +    clear_begin = $realtime;
 +    clear_end   = $realtime;
++    clear_edge  = $realtime;
++    clear_exact = 1;
 +  endfunction
 +
 +  // Lowest and highest value of the flag in a clk cycle between first and last
@@ -151,13 +200,19 @@
 +    else if (settled && (low != high || low != expected))
 +      fail($sformatf("%s: bench expects CLAMPED %b where clamping beats and clears allow %b to %b at %0t",
 +                     what, expected, low, high, $realtime));
++    if (clamp_exact && access_exact && clear_exact) begin
++      exact_reads++;
++      if (status[10] !== clamped_before(access_edge))
++        fail($sformatf("%s: STATUS %08h has CLAMPED %b, read on the edge at %0t after a clear at %0t gives %b",
++                       what, status, status[10], access_edge, clear_edge, clamped_before(access_edge)));
++    end
 +  endfunction
 +
 +  // --------------------------------------------------------------------------
    // Register access
    // --------------------------------------------------------------------------
  
-@@ -293,19 +358,47 @@
+@@ -293,19 +413,47 @@
        shadow[address] = reset_value(address);
    endtask
  
@@ -213,7 +268,7 @@
    endtask
  
    task automatic expect_reg(input logic [5:0] address, input logic [31:0] expected,
-@@ -317,8 +410,16 @@
+@@ -317,8 +465,16 @@
                       what, address, data, expected, $realtime));
    endtask
  
@@ -232,7 +287,7 @@
    endtask
  
    // Configuration registers written only where they differ
-@@ -365,6 +466,7 @@
+@@ -365,6 +521,7 @@
      reg_read(A_STATUS, status);
      if ((status & BUSY) == 0 || (status & REFUSED) != 0)
        fail($sformatf("%s not started: STATUS %08h at %0t", tag_text(index), status, $realtime));
@@ -240,7 +295,7 @@
    endtask
  
    task automatic wait_doses(input string what);
-@@ -387,14 +489,15 @@
+@@ -387,14 +544,15 @@
    endtask
  
    // End of a strip: every beat seen, then status and progress
@@ -258,7 +313,7 @@
      reg_read(A_PROGRESS, progress);
      rows = int'(progress[31:16]);
      if (int'(progress[15:0]) != lines || rows < int'(field(index, F_NEEDED))
-@@ -403,12 +506,13 @@
+@@ -403,12 +561,13 @@
                       name, progress, lines, field(index, F_NEEDED), field(index, F_SRC)));
    endtask
  
@@ -274,7 +329,7 @@
      $display("%-12s %0d beats checked, gap %0d%%, %0d stops so far",
               tag_text(index), field(index, F_BEATS), gap_pct, sink.toggles);
    endtask
-@@ -701,8 +805,9 @@
+@@ -701,8 +860,9 @@
      expect_doses(valid);
      reg_write(A_CTRL, CLEAR | START);
      reg_read(A_STATUS, data);
@@ -285,7 +340,7 @@
      finish_strip(valid);
      configure(lookup("RF11"));
      reg_write(A_CTRL, CLEAR | START);
-@@ -768,8 +873,9 @@
+@@ -768,8 +928,9 @@
      previous = '0;
      while (sink.outstanding() > 20) begin
        reg_read(A_STATUS, data);
@@ -296,7 +351,7 @@
        reg_read(A_PROGRESS, data);
        if (data[15:0] < previous[15:0] || data[31:16] < previous[31:16])
          fail($sformatf("PROGRESS went from %08h to %08h", previous, data));
-@@ -1046,12 +1152,13 @@
+@@ -1046,12 +1207,13 @@
        expect_doses(short);
        access_with_reset(1'b1, A_CTRL, START, 1'b0, offset_ns, data, completed, acked, timing);
        first_access(1'b0, A_STATUS, '0, data);
@@ -311,7 +366,7 @@
            fail($sformatf("start with cfg_rst_n %0.2f ns into it: STATUS %08h", offset_ns, data));
          if (completed)
            fail($sformatf("acknowledged start with cfg_rst_n %0.2f ns into it not performed (%s)",
-@@ -1108,6 +1215,286 @@
+@@ -1108,6 +1270,302 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -520,7 +575,8 @@
 +  // beat's edge and DONE on the same or a later one. A read or a clear is
 +  // issued a few beats ahead, and a stop of zero to three cycles moves the
 +  // beats against the register clock, so the request sweeps over the last
-+  // beat one edge at a time. DONE, whose event also wins over a clear in
++  // beat one edge at a time. Every STATUS read is held to the exact flag
++  // of the accesses' edges. DONE, whose event also wins over a clear in
 +  // its cycle, gives how far reads and clears land apart, and CLAMPED must
 +  // show the same distance.
 +  task automatic test_clash();
@@ -537,6 +593,8 @@
 +    set_stops(0, 1);
 +    sink.record = 1;
 +    configure(index);
++    clamp_exact = 1;
++    exact_reads = 0;
 +    for (int trial = 0; trial < 80; trial++) begin
 +      bit          reading = trial >= 40;
 +      int          lead    = 1 + trial % 10;
@@ -556,12 +614,18 @@
 +      if (reading) begin
 +        reg_read(A_STATUS, data);
 +        request = host.req_time;
++        if (!access_exact)
++          fail($sformatf("clash trial %0d: read issued before the port was idle", trial));
++        check_clamped(data, "read ahead of the last beat");
 +        wait_doses("CLSH");
 +      end else begin
 +        reg_write(A_CTRL, CLEAR);
 +        request = host.req_time;
++        if (!access_exact)
++          fail($sformatf("clash trial %0d: clear issued before the port was idle", trial));
 +        wait_doses("CLSH");
 +        reg_read(A_STATUS, data);
++        check_clamped(data, "read after a clear ahead of the last beat");
 +      end
 +      edges = edges_between(request, sink.beat_time[beats - 1]);
 +
@@ -579,6 +643,13 @@
 +      end
 +    end
 +    sink.record = 0;
++    clamp_exact = 0;
++
++    // Two reads a trial, after the start and in the sweep or after the strip
++    if (exact_reads != 2 * 80)
++      fail($sformatf("clash: %0d of %0d STATUS reads held to the exact flag", exact_reads, 2 * 80));
++    else
++      $display("clash        %0d STATUS reads matched the flag of their access edges", exact_reads);
 +
 +    foreach (steps[sweep])
 +      steps[sweep] = step_of(sweep);
@@ -598,7 +669,7 @@
    // Run selection
    // --------------------------------------------------------------------------
  
-@@ -1126,6 +1513,8 @@
+@@ -1126,6 +1584,8 @@
        fail({CASE_FILE, " missing or stale"});
        $finish;
      end
@@ -607,7 +678,7 @@
      repeat (4) @(posedge cfg_clk);
  
      case (test)
-@@ -1139,6 +1528,8 @@
+@@ -1139,6 +1599,8 @@
        "reset_core": begin watchdog_ns = 0.6e6; test_reset_core(); end
        "reset_cfg":  begin watchdog_ns = 0.6e6; test_reset_cfg();  end
        "ceiling":    begin watchdog_ns = 0.3e6; test_ceiling();    end
