@@ -94,11 +94,11 @@ to_ns    = "full_end_ns"
 # ---------------------------------------------------------------------------
 
 # A spare off its inserted place, and a spare input off its tie cell, each
-# fail the spare check
+# fail the spare check. Without the fault the check reads the final DEF.
 [[fault]]
 name    = "spare_moved"
 build   = "python3 tests/cases/spare_moved.py --def build/gbr_165_spare/flow/eco/results/6_final.def --out build/faults/spare_moved.def"
-command = "make spare-check SPARE_CHECK_DEF=build/faults/spare_moved.def"
+command = "make spare-check SPARE_CHECK_DEF='$(firstword $(wildcard build/faults/spare_moved.def) $(SPARE_RESULTS)/6_final.def)'"
 says    = "spare_00_nand2_0"
 needs   = ["build/gbr_165_spare/flow/eco/results/6_final.def"]
 release = true
@@ -106,7 +106,7 @@ release = true
 [[fault]]
 name    = "spare_input_untied"
 build   = "python3 tests/cases/spare_input_untied.py --def build/gbr_165_spare/flow/eco/results/6_final.def --out build/faults/spare_input_untied.def"
-command = "make spare-check SPARE_CHECK_DEF=build/faults/spare_input_untied.def"
+command = "make spare-check SPARE_CHECK_DEF='$(firstword $(wildcard build/faults/spare_input_untied.def) $(SPARE_RESULTS)/6_final.def)'"
 says    = "tied inputs"
 needs   = ["build/gbr_165_spare/flow/eco/results/6_final.def"]
 release = true
