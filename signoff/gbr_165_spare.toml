@@ -107,6 +107,6 @@ release = true
 name    = "spare_input_untied"
 build   = "python3 tests/cases/spare_input_untied.py --def build/gbr_165_spare/flow/eco/results/6_final.def --out build/faults/spare_input_untied.def"
 command = "make spare-check SPARE_CHECK_DEF='$(firstword $(wildcard build/faults/spare_input_untied.def) $(SPARE_RESULTS)/6_final.def)'"
-says    = "tied inputs"
+says    = "spare_00_nand2_0 A: on rst_n"
 needs   = ["build/gbr_165_spare/flow/eco/results/6_final.def"]
 release = true
