@@ -59,6 +59,10 @@ C3     d900e5e  5      sign-off    +0.220     0         +0.068    --           0
 S9     d900e5e  5      sign-off    +0.220     0         +0.068    --           0    628,590     s9_release_1_3.rst
 S10    81f0726  5      release     +0.220     0         +0.068    --           0    628,590     s9_release_1_3.rst
 K1     d900e5e  5      views       --         --        --        --           --   --          k1_view_timing_spread.rst
+S11    4e9f27b  5      sign-off    +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
+S12    4e9f27b  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
+S13    9ac9bb6  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
+S14    149ddac  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -98,3 +102,6 @@ no overflow figure applies; C2 gives the flow's figures of its timing miss.
 S9 is the clean sign-off of all five levels, and S10 the release run of the
 change on S9's build; their rows give the change. K1 wrote the change's
 timing models again on S9's layout and read them against S9's sign-off.
+S11 is the clean sign-off of all five levels for release 1.3, S12 and S13
+its release runs at two commits whose base faults were misconfigured, and
+S14 the release runs at the release commit 149ddac on S11's build.

@@ -8,8 +8,8 @@ sends five 8-bit doses a beat to the modulator, each capped at the
 programmable ceiling `DOSE_MAX`. It is hardened as one flat macro on IHP
 SG13G2, 1,687.20 by 1,217.16 um.
 
-This is release 1.3: the 165 MHz grade laid out again with 47 islands of
-spare cells, and one metal-only change on that base, which adds the sticky
+This is release 1.3, commit 149ddac: the 165 MHz grade laid out again with
+47 islands of spare cells, and one metal-only change on that base, which adds the sticky
 `STATUS.CLAMPED` flag (a dose above `DOSE_MAX` was limited) and reads `ID`
 version 0x03. The change connects 14 spare cells and routes 34 nets on
 Metal1 to Metal4, so a later change of the same kind needs new masks of
@@ -38,15 +38,17 @@ fast), netlist, SPEF (slow, fast) and SDC. The LEF and the four timing
 models are committed in views/gbr_165_metal/. The LEF has release 1.2's
 outline and all 209 pins with the same places, layers and shapes. The chip
 balances its clock to release 1.3's mean arrival at the port registers
-(doc/integration.rst, section 12). The manifest of run C3 gives these checksums
-(sha256, first 16 digits).
+(doc/integration.rst, section 12). The manifest of run S11, the clean
+sign-off of the release, gives these checksums (sha256, first 16 digits).
+The timing models are written with the inputs of a gate timed one by one,
+as sign-off's timer does (run K1); the other views equal run C3's.
 
 | View | sha256 |
 |---|---|
 | gbr.gds | 2710e29b08f1fc54 |
 | gbr.lef | e3bb83b9d6b82060 |
-| gbr_slow.lib, gbr_fast.lib | e9284feace0fc55a, 4f9d99adcd489f8f |
-| gbr_shift_slow.lib, gbr_shift_fast.lib | 6dd460cd5da403ef, f63bbc6828029af4 |
+| gbr_slow.lib, gbr_fast.lib | dc5b5c24fa26bfdd, 5ebe229ed7f5830d |
+| gbr_shift_slow.lib, gbr_shift_fast.lib | 1643f22d8a0f3530, 5e58e7aa55a68a2c |
 | gbr.v | 65751b4a60fb1d2f |
 | gbr_slow.spef, gbr_fast.spef | 50cb727ee3ad4384, 5e0c9025a3533073 |
 | gbr_func.sdc, gbr_shift.sdc | 797cf8190fe21e3f, aa66069f121b0a6c |
@@ -54,95 +56,106 @@ balances its clock to release 1.3's mean arrival at the port registers
 ## Targets of release 1.3
 
 The figures below are those of the sign-off command on the final layout of
-the metal-only change (level `gbr_165_metal`, run C3, commit d900e5e),
+the metal-only change (level `gbr_165_metal`) in run S11, the clean
+sign-off of the release, whose layout equals that of run C3 by checksum,
 unless a project check is named. They are at the slow corner (1.08 V,
 125 C) unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period, `clk` | 6.06 ns | met, setup slack +0.220 ns | C3 |
-| Period, `cfg_clk` | 20 ns | met | C3 |
-| Period, shift | 40 ns | met, setup slack +0.596 ns | C3 |
-| Setup, typical / fast | 0 ns | +1.119 / +1.618 ns | C3 |
-| Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.165 / +0.113 / +0.068 ns (shift fast +0.068 ns) | C3 |
-| Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.347 ns of the mean arrival | C3 |
-| Clock insertion delay | 2.7 ns | 2.506 ns at the latest leaf register, 2.350 ns mean (`make metal-own-checks`) | C3 |
-| Static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS fed at the pins; 0.23% / 0.20% from a 150 um bump grid | C3 |
-| Idle / full-load power | 15% | 8.3%: 4.99 mW idle, 60.04 mW full load, standard cells at typical, `workload` at 6.06 ns | C3 |
-| Throughput | 97% of the formula | 99% (`workload` run at 6.06 ns) | C3 |
-| Skid after stop | 4 beats | 2 beats | C3 |
-| Cells | 62,000 | 32,685 logic cells, 41,139 placed, 645 of them spares | C3 |
-| Spares | at most 0.4% of the core, about 140 um apart | 6,087 um2 (0.306%) in 47 islands, 137.5 um to the farthest cell (spare check) | B3 |
-| Change | no cell added, removed, moved or resized | 0 / 0 / 0 / 0; 14 spares used, 34 nets rerouted (bound 34) on Metal1 to Metal4 | C3 |
-| Held layers | Metal5, TopMetal1, Via4, TopVia1 and base layers unchanged | unchanged (frozen check) | C3 |
+| Period, `clk` | 6.06 ns | met, setup slack +0.220 ns | S11 |
+| Period, `cfg_clk` | 20 ns | met | S11 |
+| Period, shift | 40 ns | met, setup slack +0.596 ns | S11 |
+| Setup, typical / fast | 0 ns | +1.119 / +1.618 ns | S11 |
+| Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.165 / +0.113 / +0.068 ns (shift fast +0.068 ns) | S11 |
+| Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.347 ns of the mean arrival | S11 |
+| Clock insertion delay | 2.7 ns | 2.506 ns at the latest leaf register, 2.350 ns mean (`make metal-own-checks`) | S11 |
+| Static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS fed at the pins; 0.23% / 0.20% from a 150 um bump grid | S11 |
+| Idle / full-load power | 15% | 8.3%: 4.99 mW idle, 60.04 mW full load, standard cells at typical, `workload` at 6.06 ns | S11 |
+| Throughput | 97% of the formula | 99% (`workload` run at 6.06 ns) | S11 |
+| Skid after stop | 4 beats | 2 beats | S11 |
+| Cells | 62,000 | 32,685 logic cells, 41,139 placed, 645 of them spares | S11 |
+| Spares | at most 0.4% of the core, about 140 um apart | 6,087 um2 (0.306%) in 47 islands, 137.5 um to the farthest cell (spare check) | S11 |
+| Change | no cell added, removed, moved or resized | 0 / 0 / 0 / 0; 14 spares used, 34 nets rerouted (bound 34) on Metal1 to Metal4 | S11 |
+| Held layers | Metal5, TopMetal1, Via4, TopVia1 and base layers unchanged | unchanged (frozen check) | S11 |
 | Utilization | 54% +- 2 at placement | 55.8% at placement, 57.4% finished | B3 |
-| Outline and pins | 2,053,600 um2, release 1.1's pins | 2,053,592 um2; pins, pin order and outline unchanged (frozen check) | C3 |
-| DRC, LVS, antennas | none | 0 markers, LVS clean, no antenna violation | C3 |
-| Equivalence | equal | sign-off's equiv with the patched synthesis and rtl with the patched RTL; own proof of the final netlist (eqcheck, exit 0) | C3 |
-| Timing views against sign-off | 10 ps and each input's wire delay | 1,534 of 1,536 figures within; fast hold at `s_axis_tvalid` 12.4 ps off (pending) | C3 |
-| Power, workload | -- | 105.5 mW at typical and 165 MHz, of which 45.1 mW SRAMs | C3 |
+| Outline and pins | 2,053,600 um2, release 1.1's pins | 2,053,592 um2; pins, pin order and outline unchanged (frozen check) | S11 |
+| DRC, LVS, antennas | none | 0 markers, LVS clean, no antenna violation | S11 |
+| Equivalence | equal | sign-off's equiv with the patched synthesis and rtl with the patched RTL; own proof of the final netlist (eqcheck, exit 0) | S11 |
+| Timing views against sign-off | 10 ps and each input's wire delay | 1,536 of 1,536 figures within; fast hold at `s_axis_tvalid` 0.5 ps from sign-off | K1, S11 |
+| Power, workload | -- | 105.5 mW at typical and 165 MHz, of which 45.1 mW SRAMs | S11 |
 
 ## Status
 
-Both levels of release 1.3 passed the whole sign-off in the working
-build: `gbr_165_spare` (run B3) with **SIGNOFF PASS**, 30 checks, and
-`gbr_165_metal` (run C3) with **SIGNOFF PASS**, 32 checks including the
-frozen base layers and upper metals, equivalence with the patched
-synthesis, the goals of the change and its four planted faults. Every own
-check passed on the base, the spare check included. On the change every own
-check passed but the view timing check, which finds the models' fast-corner
-hold at `s_axis_tvalid` 12.4 ps from sign-off against its 10 ps; this
-stands in signoff/pending, and the integration notes give the top that
-margin.
+Release 1.3 is commit 149ddac. Run S11, a clean `make signoff` of a fresh
+checkout (137 minutes, 20 GB in the build folder), rebuilt all five levels
+and gave **SIGNOFF PASS** at each: `gbr` 32 checks, `gbr_dose_max` 33,
+`gbr_165` 33, `gbr_165_spare` 31 and `gbr_165_metal` 33. Every own check
+passed at every level, the view timing check of all 1,536 figures, the
+spare check of the base and the change, and the final equivalence proof
+(eqcheck, exit 0) included. S11 ran at 4e9f27b, whose only difference from
+149ddac is in the base's two release-only fault entries, which a run other
+than a release run does not use; it was not repeated at 149ddac for want
+of time. Run S14, `signoff run signoff/NAME.toml --release` of each level
+on S11's build at 149ddac, gave **SIGNOFF PASS** at all five levels (32,
+33, 33, 32 and 33 checks) with every planted fault caught: 7 of 7 at
+`gbr`, 3 of 3 at `gbr_dose_max`, 2 of 2 at `gbr_165`, 2 of 2 at the base
+(spare moved, spare input untied) and 5 of 5 at the change. Two earlier
+release runs (S12 and S13) had found the base's two faults misconfigured,
+which commits 9ac9bb6 and 149ddac mend in signoff/gbr_165_spare.toml. The records are
+runs/s11_release_1_3.rst, runs/k1_view_timing_spread.rst,
+runs/c1_metal_eco.rst and runs/b1_spare_base.rst.
 
-Run S9, a clean `make signoff` of commit d900e5e from a fresh checkout
-(137 minutes, 20 GB), rebuilt all five levels: `gbr`, `gbr_dose_max` and
-`gbr_165` gave **SIGNOFF PASS** (32, 33 and 33 checks), and the two new
-levels passed every check but their record, whose rows in runs/signoff.csv
-came in a later commit. Every layout, the released ones included, rebuilt
-equal to its release or working run by checksum, and every own check passed
-but the view timing check above. Run S10, `signoff run ... --release` of the change on S9's build at
-commit 81f0726 (documents, records and pending list only since d900e5e),
-gave **SIGNOFF PASS** at `gbr_165_metal`, 33 checks, with all 4 planted
-faults caught. Release 1.3 is therefore not
-signed off in full: the release runs of `gbr`, `gbr_dose_max`, `gbr_165`
-and `gbr_165_spare` at this commit were not run, and the view timing spread
-is open. The records are runs/b1_spare_base.rst, runs/c1_metal_eco.rst,
-runs/s9_release_1_3.rst, runs/d2_route_repeat.rst, runs/s8_release_1_2_rebuild.rst
-and runs/n1_notch_stage.rst.
+The layouts of the grade and of both levels of release 1.3 rebuilt equal to
+their runs by checksum, and so did every view of release 1.3 but the four
+timing models, which are those of run K1 and equal the committed copies.
+Release 1.0's detailed route came out as the second of its two routes
+(run D2), so the rebuilt GDS and SPEF of releases 1.0 and 1.1 differ from
+their manifests while their netlists, LEFs and models equal the released
+ones and both passed the same sign-off; the chip keeps the manifests' GDS
+and SPEF for them (doc/integration.rst, section 13).
 
 Closed in release 1.3: spare islands on a grid beside the SRAM stack and
 along each channel, inserted LOCKED ahead of placement and checked by the
 project's spare check (runs B1 to B3); the `CLAMPED` flag and `ID` 0x03 in
 the RTL, model, model tests and bench (two new runs, no surviving mutant);
 the metal-only change on 14 spares with 34 nets routed on Metal1 to Metal4
-in a session where every other wire is held (runs C1 to C3); the review
-findings H1 to H5, h1 and h2 (doc/design_review.rst); the study of the
-release route's dependence on the router's threads (run D2); a clean
-rebuild of release 1.2 on this machine equal to the release by checksum
-(run S8).
+in a session where every other wire is held (runs C1 to C3); the models'
+hold spread at `s_axis_tvalid`, which was the stricter side and came from
+the router's timer reading an AOI22 whose two inputs follow that signal as
+switching together, cured in the change's view settings (run K1); the
+bench's collision run, which now holds every read to the flag predicted
+for its access edge and catches a planted fault that moves DONE and
+`CLAMPED` together; the review findings H1 to H5, h1, h2 and k1 to k3
+(doc/design_review.rst).
 
-Open and known weaknesses: the view timing spread above; a Metal1 notch of
-the kind found in run G1 is caught by sign-off but not cured by the flow,
-since the kit's own Metal1 rules do not flag it (run N1); the change
-routes each touched net again below Metal5 instead of adding a branch to
-its held wiring (spec 13.5); spare pins under held Metal2 wires of the
-base are not reachable, so later changes must choose their spares as the
-map does; net names of the synthesis do not keep their function from one
-layout to the next, so a later change must find its taps again on its base;
-releases 1.0 and 1.1 rebuild to one of two detailed routes (run D2);
-mutant draws other than sign-off's default (seeds 2 to 8) left 36
-surviving mutants in logic of release 1.2 (band writer, footprint
-generator, lanes, rounding, flops without a reset) and none in the flag,
-and they were not chased; the bench's collision run judges the flag's
-clear against DONE's timing, so a fault shared by both would pass it (the
-planted fault of a clear that wins was caught); the
-earlier weaknesses of release 1.2 stand (IR from ideal pins or an assumed
-bump plan, no test access to the SRAMs, an unobservable count offset,
-arithmetic points of sign-off's rtl check left to random cycles and proved
-by the own check, four crossing exceptions lost before the tree, lumped
-input wires in the models, long scan links of the dose ceiling ECO, no
-start-to-first-beat latency in the specification).
+Open and known weaknesses: the clean run was made at 4e9f27b, two commits
+before the release commit, and not repeated, as said above; the base's
+release faults were first configured so that they could not run, which
+only the release runs found (runs S12 and S13); a Metal1 notch of the kind found in run G1
+is caught by sign-off but not cured by the flow, since the kit's own Metal1
+rules do not flag it (run N1); the change routes each touched net again
+below Metal5 instead of adding a branch to its held wiring (spec 13.5);
+spare pins under held Metal2 wires of the base are not reachable, so later
+changes must choose their spares as the map does; net names of the
+synthesis do not keep their function from one layout to the next, so a
+later change must find its taps again on its base; releases 1.0 and 1.1
+rebuild to one of two detailed routes (run D2), and S11 gave the other one;
+the collision run's prediction rests on the register port's cycle counts
+(two synchronizer stages, the port's states) and holds only at a `clk`
+period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; `make
+metal-source` does not rebuild the patched copy when a patch is removed
+from eco/clamped/, only when one is added or changed; mutant draws other
+than sign-off's default (seeds 2 to 8) left 36 surviving mutants in logic
+of release 1.2 (band writer, footprint generator, lanes, rounding, flops
+without a reset) and none in the flag, and they were not chased; the
+change's timing models are written with a timer setting that the models of
+releases 1.0 to 1.2 do not use; the earlier weaknesses of release 1.2 stand
+(IR from ideal pins or an assumed bump plan, no test access to the SRAMs,
+an unobservable count offset, arithmetic points of sign-off's rtl check
+left to random cycles and proved by the own check, four crossing exceptions
+lost before the tree, lumped input wires in the models, long scan links of
+the dose ceiling ECO, no start-to-first-beat latency in the specification).
 
 ## Releases
 
@@ -151,8 +164,8 @@ start-to-first-beat latency in the specification).
 | 1.0 (20f5b1f) | `gbr` | resampler | 7.27 ns | `make eco views` | views/ |
 | 1.1 (3f1954e) | `gbr_dose_max` | + `DOSE_MAX` ceiling, ECO of 1.0 | 7.27 ns | `make dose-max-eco dose-max-views` | views/dose_max/ |
 | 1.2 (f2e245a) | `gbr_165` | release 1.1's, new layout | 6.06 ns | `make grade-eco grade-views` | views/gbr_165/ |
-| 1.3 | `gbr_165_spare` | release 1.2's, new layout with spare cells | 6.06 ns | `make spare-eco` | -- |
-| 1.3 | `gbr_165_metal` | + `CLAMPED`, ID 0x03, metal-only change | 6.06 ns | `make metal-synth metal-eco metal-views` | views/gbr_165_metal/ |
+| 1.3 (149ddac) | `gbr_165_spare` | release 1.2's, new layout with spare cells | 6.06 ns | `make spare-eco` | -- |
+| 1.3 (149ddac) | `gbr_165_metal` | + `CLAMPED`, ID 0x03, metal-only change | 6.06 ns | `make metal-synth metal-eco metal-views` | views/gbr_165_metal/ |
 
 Every release builds from this checkout. `make signoff` rebuilds all five
 levels from a clean build and signs each off. Releases 1.0 and 1.1 rebuild
@@ -232,7 +245,7 @@ whose README gives their versions and the step that each runs.
 | doc/ | specification, interface, review table, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench |
-| eco/ | patches of release 1.1 to the RTL, model, bench and test cases, and in eco/clamped/ those of the flag of release 1.3 |
+| eco/ | patches of release 1.1 to the RTL, model, bench and test cases, in eco/clamped/ those of the flag of release 1.3, and in eco/clamped/faults/ a planted fault of the flag |
 | designs/ | design descriptions of release 1.1, of the 165 MHz grade and of the two levels of release 1.3 for the sign-off command |
 | model/ | reference model |
 | tests/ | model tests, testbench cases, planted faults and their generators |
