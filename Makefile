@@ -376,11 +376,23 @@ DOSE_MAX_SOURCE  = $(DOSE_MAX_BUILD)/source
 DOSE_MAX_PATCHES = $(sort $(wildcard eco/*.patch))
 DOSE_MAX_INPUTS  = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*)
 
-.PHONY: dose-max-source
+.PHONY: dose-max-source source-lists
 
 dose-max-source: $(DOSE_MAX_SOURCE)/patches.txt
 
-$(DOSE_MAX_SOURCE)/patches.txt: $(DOSE_MAX_PATCHES) $(DOSE_MAX_INPUTS)
+# Names of a copy's patches and inputs. Each list is rewritten only when it
+# changes, so that a patch or input taken away also rebuilds the copy.
+DOSE_MAX_LIST = $(DOSE_MAX_BUILD)/inputs.txt
+METAL_LIST    = build/gbr_165_metal/inputs.txt
+
+source-lists:
+
+$(DOSE_MAX_LIST) $(METAL_LIST): source-lists
+	@mkdir -p $(@D)
+	@printf '%s\n' $(if $(filter $(METAL_LIST),$@),$(METAL_PATCHES),$(DOSE_MAX_PATCHES)) $(DOSE_MAX_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DOSE_MAX_SOURCE)/patches.txt: $(DOSE_MAX_LIST) $(DOSE_MAX_PATCHES) $(DOSE_MAX_INPUTS)
 	rm -rf $(DOSE_MAX_SOURCE) && mkdir -p $(DOSE_MAX_SOURCE)
 	cp -r rtl tb model tests $(DOSE_MAX_SOURCE)/
 	for patch in $(DOSE_MAX_PATCHES); do \
@@ -747,7 +759,7 @@ METAL_RTL     = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
 
 metal-source: $(METAL_SOURCE)/patches.txt
 
-$(METAL_SOURCE)/patches.txt: $(METAL_PATCHES) $(DOSE_MAX_INPUTS)
+$(METAL_SOURCE)/patches.txt: $(METAL_LIST) $(METAL_PATCHES) $(DOSE_MAX_INPUTS)
 	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
 	cp -r rtl tb model tests $(METAL_SOURCE)/
 	for patch in $(METAL_PATCHES); do \
