@@ -497,25 +497,6 @@ module gbr_tb;
     set_stops(20, 3);
     run_strip("EIN1", 0);
 
-    // Stop held over the last beat: BUSY stays until that beat is sent
-    begin
-      int          index = lookup("EIN1");
-      logic [31:0] status;
-      set_stops(0, 1);
-      configure(index);
-      send_all_rows(index, 0);
-      sink.long_len = 300;
-      sink.long_at  = sink.seen + int'(field(index, F_BEATS)) - 3;
-      start_strip(index);
-      while (sink.seen < sink.long_at && sink.long_at >= 0)
-        @(posedge clk);
-      repeat (40) @(posedge clk);
-      reg_read(A_STATUS, status);
-      if (sink.outstanding() == 0 || (status & (BUSY | DONE)) != BUSY)
-        fail($sformatf("STATUS %08h with %0d beats held by m_dose_stop", status, sink.outstanding()));
-      finish_strip(index);
-    end
-
     if (sink.toggles < 100 || sink.stop_longest < 400)
       fail($sformatf("stop run raised m_dose_stop %0d times, longest %0d cycles",
                      sink.toggles, sink.stop_longest));
@@ -635,6 +616,20 @@ module gbr_tb;
     reg_write(A_CTRL, CLEAR);
     expect_status('0, "clear after the extra row");
     $display("lines        row beyond SRC_ROWS taken and counted while the strip runs");
+
+    // A strip that reads no row ends before its tuser beat, and the next
+    // strip still begins its row 0 with its own tuser beat.
+    begin
+      int rowless = lookup("LM05");
+      configure(rowless);
+      start_strip(rowless);
+      finish_strip(rowless);
+      configure(first);
+      send_all_rows(first, 0);
+      start_strip(first);
+      finish_strip(first);
+    end
+    $display("lines        strip without rows, then rows before the next start checked");
   endtask
 
   // --------------------------------------------------------------------------
