@@ -94,7 +94,9 @@ Strip running, ``SRC_ROWS`` rows received        discarded                     h
 A strip's row 0 is therefore always the row that begins with
 ``s_axis_tuser``. A strip whose footprints read no source row finishes
 without taking a beat, and the next strip's row 0 again begins with its own
-``s_axis_tuser`` beat. Rows left over from an earlier strip, or rows that follow a
+``s_axis_tuser`` beat. Discarded beats are taken at one a cycle, so
+``s_axis_tready`` stays high while the source sends beats that are
+discarded. Rows left over from an earlier strip, or rows that follow a
 core reset in mid-strip, are discarded until the next ``tuser`` beat. A row
 that the band buffer has no room for waits at the input, with
 ``s_axis_tready`` low, until the generator releases the rows of the current

@@ -551,7 +551,8 @@ Run              Contents
 ``edges``        Both row ends, every word boundary at eight phases, footprints inside
                  one pixel, wholly outside, clipped at the first and last rows
 ``lines``        Line-crossing beats, a strip whose doses do not fill the last beat,
-                 back-to-back strips, rows before a start, leftover rows, framing,
+                 back-to-back strips, rows before a start, leftover rows taken at one
+                 beat a cycle, framing,
                  a row beyond ``SRC_ROWS`` taken and counted while the strip runs, a
                  strip that reads no row followed by rows sent before the next start
 ``refuse``       Every refusal code beyond and at its limit, writes and starts while

@@ -37,6 +37,7 @@ module gbr_stream_source #(
   int          beats_taken  = 0;
   int          rows_taken   = 0;
   int          user_beats   = 0;
+  int          waits        = 0;
   longint      row_cycle [4096];
 
   initial begin
@@ -111,6 +112,8 @@ module gbr_stream_source #(
     end
 
     handshake = tvalid && tready;
+    if (tvalid && !tready)
+      waits = waits + 1;
   end
 
 endmodule

@@ -546,6 +546,7 @@ module gbr_tb;
     int left   = lookup("LFTA");
     int right  = lookup("LFTB");
     int taken_before;
+    int waits_before;
     int needed = int'(field(left, F_NEEDED));
     int stored = int'(field(left, F_STORED));
 
@@ -584,8 +585,12 @@ module gbr_tb;
     send_rows(left, 0, needed, 0);
     start_strip(left);
     finish_strip(left);
+    waits_before = source.waits;
     send_rows(left, needed, stored - needed, 0);
     wait_source_idle("leftover rows");
+    if (source.waits != waits_before)
+      fail($sformatf("s_axis_tready low in %0d cycles while leftover rows were discarded",
+                     source.waits - waits_before));
     configure(right);
     send_all_rows(right, 0);
     start_strip(right);
