@@ -545,7 +545,8 @@ Run              Contents
 ===============  ==========================================================================
 ``workload``     Sustained identity-scale strip of 24 lines; ``throughput_pct``, the
                  full-load window and an idle window of 3 us with clocks running
-``stop``         Random stops and stops held for hundreds of cycles; ``skid_beats``
+``stop``         Random stops and stops held for hundreds of cycles; ``skid_beats``;
+                 ``BUSY`` alone while a stop holds a strip's last beat
 ``warp``         Rotation both ways at the ``DYDI`` limit, shear, downscale, upscale,
                  random accepted configurations, source gaps
 ``edges``        Both row ends, every word boundary at eight phases, footprints inside

@@ -497,6 +497,25 @@ module gbr_tb;
     set_stops(20, 3);
     run_strip("EIN1", 0);
 
+    // Stop held over a strip's last beat: BUSY stays until that beat is sent
+    begin
+      int          index = lookup("EIN1");
+      logic [31:0] status;
+      set_stops(0, 1);
+      configure(index);
+      send_all_rows(index, 0);
+      sink.long_len = 300;
+      sink.long_at  = sink.seen + int'(field(index, F_BEATS)) - 2;
+      start_strip(index);
+      while (sink.long_at >= 0)
+        @(posedge clk);
+      repeat (40) @(posedge clk);
+      reg_read(A_STATUS, status);
+      if (sink.outstanding() == 0 || (status & (BUSY | DONE)) != BUSY)
+        fail($sformatf("STATUS %08h with %0d beats held by m_dose_stop", status, sink.outstanding()));
+      finish_strip(index);
+    end
+
     if (sink.toggles < 100 || sink.stop_longest < 400)
       fail($sformatf("stop run raised m_dose_stop %0d times, longest %0d cycles",
                      sink.toggles, sink.stop_longest));
