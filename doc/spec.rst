@@ -555,7 +555,8 @@ Run              Contents
                  back-to-back strips, rows before a start, leftover rows taken at one
                  beat a cycle, framing,
                  a row beyond ``SRC_ROWS`` taken and counted while the strip runs, a
-                 strip that reads no row followed by rows sent before the next start
+                 strip that reads no row followed by rows sent before the next start,
+                 lines 32 rows apart whose last line needs the low mark of the one before
 ``refuse``       Every refusal code beyond and at its limit, writes and starts while
                  ``BUSY``, ``CLEAR``
 ``regs``         Every register: reset value, read-back, read-only and unlisted addresses

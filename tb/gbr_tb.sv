@@ -654,6 +654,9 @@ module gbr_tb;
       finish_strip(first);
     end
     $display("lines        strip without rows, then rows before the next start checked");
+
+    // Lines 32 rows apart: rows 64 and up wait for the low mark of line 1
+    run_strip("LOWM", 0);
   endtask
 
   // --------------------------------------------------------------------------

@@ -115,6 +115,9 @@ def accepted_cases(rng):
                        lines=3, src_rows=4, gain=0xFFFF))
     for number in range(10):
         add("RND%d" % number, random_config(rng))
+    # Lines 32 rows apart, so line 2 needs rows that only a low mark past
+    # line 0 lets into the band buffer
+    add("LOWM", config(x0=0x4000, y0=0x8000, dydj=0x200000, lines=3, src_rows=100))
 
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
