@@ -550,7 +550,8 @@ Run              Contents
 ``warp``         Rotation both ways at the ``DYDI`` limit, shear, downscale, upscale,
                  random accepted configurations, source gaps
 ``edges``        Both row ends, every word boundary at eight phases, footprints inside
-                 one pixel, wholly outside, clipped at the first and last rows
+                 one pixel, wholly outside, clipped at the first and last rows, a
+                 second line that starts on a half row only with every bit of ``DYDJ``
 ``lines``        Line-crossing beats, a strip whose doses do not fill the last beat,
                  back-to-back strips, rows before a start, leftover rows taken at one
                  beat a cycle, framing,

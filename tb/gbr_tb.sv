@@ -107,7 +107,7 @@ module gbr_tb;
     .tready (s_axis_tready)
   );
 
-  gbr_dose_sink sink (
+  gbr_dose_sink #(.BEAT_LIMIT(65536)) sink (
     .clk   (clk),
     .rst_n (rst_n),
     .data  (m_dose_data),
@@ -552,6 +552,7 @@ module gbr_tb;
     run_strip("EPHS", 0);
     run_strip("ECLP", 15);
     run_strip("EWIN", 0);
+    run_strip("STPY", 0);
     report_skid();
   endtask
 

@@ -118,6 +118,8 @@ def accepted_cases(rng):
     # Lines 32 rows apart, so line 2 needs rows that only a low mark past
     # line 0 lets into the band buffer
     add("LOWM", config(x0=0x4000, y0=0x8000, dydj=0x200000, lines=3, src_rows=100))
+    # Line 1 starts exactly on a half row only when all of DYDJ is added
+    add("STPY", config(x0=0x4000, y0=0x7FE0, dydj=0x10020, lines=2, src_rows=4))
 
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
