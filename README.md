@@ -129,6 +129,21 @@ for its access edge and catches a planted fault that moves DONE and
 `CLAMPED` together; the review findings H1 to H5, h1, h2 and k1 to k3
 (doc/design_review.rst).
 
+Since release 1.3 the bench has been gaining checks for release 1.4, which
+changes no RTL, layout or view. Draws of the mutants check at seeds 2 to 8
+left 36 distinct surviving mutants at the four levels with a bench (run
+W1, runs/w1_mutant_draws.rst), and seed 1, which is not the command's
+default draw, left four more. Nine of the 36 are answered so far by new
+phases and cases of the runs `lines`, `stop` and `edges`, each seen failing
+on its mutant and passing at 7.27 ns and 6.06 ns on all three RTL
+variants. The others stay listed in that record with what was read of
+them, including lost resets that are thought to change no output but have
+no proof yet. The held-out
+draws, the final draw of seeds 1 to 12, a clean `make signoff` and the
+release runs of release 1.4 have not been made. `make metal-source` and
+`make dose-max-source` now also rebuild their copies when a patch is taken
+away.
+
 Open and known weaknesses: the clean run was made at 4e9f27b, two commits
 before the release commit, and not repeated, as said above; the base's
 release faults were first configured so that they could not run, which
@@ -143,12 +158,11 @@ later change must find its taps again on its base; releases 1.0 and 1.1
 rebuild to one of two detailed routes (run D2), and S11 gave the other one;
 the collision run's prediction rests on the register port's cycle counts
 (two synchronizer stages, the port's states) and holds only at a `clk`
-period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; `make
-metal-source` does not rebuild the patched copy when a patch is removed
-from eco/clamped/, only when one is added or changed; mutant draws other
-than sign-off's default (seeds 2 to 8) left 36 surviving mutants in logic
-of release 1.2 (band writer, footprint generator, lanes, rounding, flops
-without a reset) and none in the flag, and they were not chased; the
+period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; mutant
+draws other than sign-off's default (seeds 2 to 8) left 36 surviving
+mutants (band writer, footprint generator, lanes, rounding, band store
+gates, register port, flops without a reset), of which 27 are still open,
+and seed 1 four more (run W1); the
 change's timing models are written with a timer setting that the models of
 releases 1.0 to 1.2 do not use; the earlier weaknesses of release 1.2 stand
 (IR from ideal pins or an assumed bump plan, no test access to the SRAMs,
