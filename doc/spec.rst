@@ -562,7 +562,8 @@ Run              Contents
                  ``BUSY``, ``CLEAR``
 ``regs``         Every register: reset value, read-back, read-only and unlisted addresses
 ``reset_core``   ``rst_n`` in mid-strip and in every cycle of a register access, the
-                 first access after it, both resets together at 120 ns
+                 first access after it, both resets together at 120 ns, and ``rst_n``
+                 in each of 20 cycles from a dose beat on, with the pipeline full
 ``reset_cfg``    ``cfg_rst_n`` likewise
 ===============  ==========================================================================
 

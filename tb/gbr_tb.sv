@@ -875,6 +875,33 @@ module gbr_tb;
   // Run: reset_core
   // --------------------------------------------------------------------------
 
+  // rst_n stepped from the cycle of a dose beat, one cycle later per strip,
+  // so that it falls while the valid bits of a full pipeline are high
+  task automatic reset_in_flow(input int steps);
+    int index = lookup("LIN1");
+
+    set_stops(0, 1);
+    for (int step = 0; step < steps; step++) begin
+      configure(index);
+      send_all_rows(index, 0);
+      start_strip(index);
+      wait_seen(40);
+      do @(negedge clk); while (m_dose_valid !== 1'b1);
+      repeat (step) @(negedge clk);
+      #0.37;
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+      wait_source_idle("rst_n with beats flowing");
+      expect_status('0, $sformatf("rst_n %0d cycles after a beat", step));
+    end
+
+    // Next strip
+    configure(index);
+    send_all_rows(index, 0);
+    start_strip(index);
+    finish_strip(index);
+    $display("reset_core   rst_n in %0d cycles after a beat checked", steps);
+  endtask
+
   task automatic test_reset_core();
     int          aborted = lookup("RSTA");
     int          after   = lookup("RSTB");
@@ -964,6 +991,7 @@ module gbr_tb;
     start_strip(after);
     finish_strip(after);
     $display("reset_core   both resets at minimum length in mid-traffic checked");
+    reset_in_flow(20);
     report_skid();
   endtask
 
