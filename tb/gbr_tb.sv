@@ -544,6 +544,11 @@ module gbr_tb;
   // Run: edges
   // --------------------------------------------------------------------------
 
+  // Cycles from the last word of a row that a strip waits for to the first
+  // beat that reads it. The read pipeline is rigid (spec 4.3), so a stage
+  // lost or added anywhere on the way changes this count.
+  localparam int ROW_LATENCY = 14;
+
   task automatic test_edges();
     run_strip("EIN1", 0);
     run_strip("EOUT", 0);
@@ -553,6 +558,29 @@ module gbr_tb;
     run_strip("ECLP", 15);
     run_strip("EWIN", 0);
     run_strip("STPY", 0);
+    run_strip("SAT8", 0);
+
+    // Row latency, with the strip waiting for its only row
+    begin
+      int     index = lookup("STKY");
+      int     row;
+      longint latency;
+
+      set_stops(0, 1);
+      configure(index);
+      sink.record = 1;
+      start_strip(index);
+      repeat (100) @(posedge clk);
+      row = source.rows_taken;
+      send_all_rows(index, 0);
+      finish_strip(index);
+      sink.record = 0;
+      latency = sink.beat_cycle[0] - source.row_cycle[row];
+      $display("edges        row to first beat in %0d cycles", latency);
+      if (latency != ROW_LATENCY)
+        fail($sformatf("STKY: first beat %0d cycles after its row, expected %0d",
+                       latency, ROW_LATENCY));
+    end
     report_skid();
   endtask
 

@@ -121,6 +121,15 @@ def accepted_cases(rng):
     # Line 1 starts exactly on a half row only when all of DYDJ is added
     add("STPY", config(x0=0x4000, y0=0x7FE0, dydj=0x10020, lines=2, src_rows=4))
 
+    # Rounding and saturation corners. STKY leaves 0x8004 below the point
+    # in every exposed dose, so only the sticky bits decide the round-up.
+    # SAT8 sums 4096 over the exposed rows of the leftover set under a gain
+    # of 0x8A00, so the rounded value is 0x8A0 and bit 11 alone calls for
+    # saturation.
+    add("STKY", config(x0=0x4000, y0=0x4000, fw=2, fh=2, lines=1, src_rows=1, gain=0x2001))
+    add("SAT8", config(y0=15 * ONE, fw=64, fh=64, lines=1, src_rows=24, gain=0x8A00),
+        row_set="leftover")
+
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
     add("EPHS", config(x0=0, y0=0x8000, dxdj=0x1000, dydj=0x2000, fw=24, lines=8,
