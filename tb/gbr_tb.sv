@@ -545,8 +545,8 @@ module gbr_tb;
   // --------------------------------------------------------------------------
 
   // Cycles from the last word of a row that a strip waits for to the first
-  // beat that reads it. The read pipeline is rigid (spec 4.3), so a stage
-  // lost or added anywhere on the way changes this count.
+  // beat that reads it. The read pipeline is rigid, so a stage lost or
+  // added anywhere on the way changes this count.
   localparam int ROW_LATENCY = 14;
 
   task automatic test_edges();
@@ -558,6 +558,7 @@ module gbr_tb;
     run_strip("ECLP", 15);
     run_strip("EWIN", 0);
     run_strip("STPY", 0);
+    run_strip("MIDF", 0);
     run_strip("SAT8", 0);
 
     // Row latency, with the strip waiting for its only row
@@ -686,6 +687,48 @@ module gbr_tb;
 
     // Lines 32 rows apart: rows 64 and up wait for the low mark of line 1
     run_strip("LOWM", 0);
+
+    // Rows with room in the band buffer
+    wait_source_idle("LOWM leftover rows");
+    configure(first);
+    start_strip(first);
+    waits_before = source.waits;
+    send_all_rows(first, 0);
+    wait_source_idle("rows sent after the start");
+    if (source.waits != waits_before)
+      fail($sformatf("s_axis_tready low in %0d cycles while rows with room were written",
+                     source.waits - waits_before));
+    finish_strip(first);
+    $display("lines        rows with room taken at one beat a cycle");
+
+    // Rows past the last line's low mark + 64 must still wait while the
+    // strip's last beat is held, although the generator has finished. A long
+    // stop in line 1 lets the writer reach that limit first.
+    begin
+      int          index = lookup("LEND");
+      int          first_seen = sink.seen;
+      logic [31:0] held;
+      logic [31:0] progress;
+      configure(index);
+      send_all_rows(index, 0);
+      sink.long_len = 2000;
+      sink.long_at  = first_seen + 1024 / LANES + 20;
+      start_strip(index);
+      while (sink.long_at >= 0)
+        @(posedge clk);
+      sink.long_len = 600;
+      sink.long_at  = first_seen + int'(field(index, F_BEATS)) - 2;
+      while (sink.long_at >= 0)
+        @(posedge clk);
+      repeat (40) @(posedge clk);
+      reg_read(A_PROGRESS, held);
+      finish_strip(index);
+      reg_read(A_PROGRESS, progress);
+      if (progress[31:16] != held[31:16])
+        fail($sformatf("LEND: %0d rows written with its last beat held, %0d at the end",
+                       held[31:16], progress[31:16]));
+    end
+    $display("lines        rows past the last low mark held to the strip end");
   endtask
 
   // --------------------------------------------------------------------------

@@ -130,6 +130,13 @@ def accepted_cases(rng):
     add("SAT8", config(y0=15 * ONE, fw=64, fh=64, lines=1, src_rows=24, gain=0x8A00),
         row_set="leftover")
 
+    # Lanes 3 and 4 of the beat into line 2 take their top edge from the sum
+    # of three DYDI steps, which lands exactly on a sixteenth of a row
+    add("MIDF", config(x0=0x4000, y0=0x8000, dydi=0x21, dydj=0x10000, lines=3, src_rows=6))
+
+    # Rows 96 and up lie past the last line's low mark + 64
+    add("LEND", config(x0=0x4000, dydj=0x200000, lines=2, src_rows=120))
+
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
     add("EPHS", config(x0=0, y0=0x8000, dxdj=0x1000, dydj=0x2000, fw=24, lines=8,
