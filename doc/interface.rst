@@ -295,6 +295,13 @@ Reset            Effect
 
 After either reset the first access may start in the first ``cfg_clk`` cycle
 after ``cfg_rst_n`` is high. It is acknowledged once both sides are running.
+After a release of ``cfg_rst_n``, counting the first rising edge of
+``cfg_clk`` with ``cfg_rst_n`` high as edge 1, the first ``cfg_ack`` rises at
+edge 9 at the earliest, whatever the frequency of ``clk``. The port leaves
+reset at edge 2, through its own synchronizer. The core's running level then
+takes two edges to cross, the port takes one edge to become idle and one to
+raise its request, and the acknowledge takes at least two edges to cross back
+before the edge that raises ``cfg_ack``.
 
 8 Test ports
 ============

@@ -16,7 +16,8 @@ module gbr_cfg_host (
   input  logic [31:0] cfg_rdata
 );
 
-  localparam int ACCESS_TIMEOUT = 400;
+  localparam int ACCESS_TIMEOUT  = 400;
+  localparam int FIRST_ACK_EDGES = 9;
 
   int      errors     = 0;
   bit      armed      = 0;
@@ -129,6 +130,20 @@ module gbr_cfg_host (
     ack_before = cfg_ack;
   end
 
+  // Edges from the cfg_rst_n release to the first cfg_ack
+  int release_edges = 0;
+  bit first_pending = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      release_edges = 0;
+    else
+      release_edges = release_edges + 1;
+  end
+
+  always @(posedge cfg_rst_n)
+    first_pending = 1;
+
   always @(negedge cfg_rst_n) begin
     #0.5;
     if (armed && cfg_ack)
@@ -139,6 +154,10 @@ module gbr_cfg_host (
     ack_rise = $realtime;
     if (armed && !rst_n)
       fail($sformatf("cfg_ack rose during rst_n at %0t", $realtime));
+    if (armed && first_pending && release_edges < FIRST_ACK_EDGES)
+      fail($sformatf("first cfg_ack after cfg_rst_n at cfg_clk edge %0d, expected %0d or later, at %0t",
+                     release_edges, FIRST_ACK_EDGES, $realtime));
+    first_pending = 0;
   end
 
 endmodule
