@@ -22,6 +22,7 @@ module gbr_cfg_host (
   int      errors     = 0;
   bit      armed      = 0;
   int      hold_max   = 0;
+  int      hold_least = 0;
   int      accesses   = 0;
   realtime req_time   = 0;
   realtime ack_rise   = 0;
@@ -85,7 +86,7 @@ module gbr_cfg_host (
     rdata = cfg_rdata;
 
     // Read data must hold while the request stays high
-    hold = hold_max > 0 ? $urandom_range(hold_max) : 0;
+    hold = hold_least + (hold_max > 0 ? $urandom_range(hold_max) : 0);
     repeat (hold) begin
       @(negedge cfg_clk);
       if (!cfg_rst_n) begin

@@ -1039,6 +1039,20 @@ module gbr_tb;
     end
     $display("reset_core   rst_n in %0d cycles of a %0.0f ns access checked", steps + 1, length_ns);
 
+    // rst_n while cfg_req is held over cfg_ack: the write is not repeated
+    host.hold_least = 8;
+    fork
+      host.access(1'b1, A_GAIN, 32'h4321, data, completed);
+      begin
+        @(posedge cfg_ack);
+        #3.1;
+        pulse_reset(1'b1, 1'b0, RESET_NS);
+      end
+    join
+    host.hold_least = 0;
+    expect_reg(A_GAIN, '0, "write acknowledged before rst_n, request held over it");
+    $display("reset_core   rst_n with cfg_req held over cfg_ack checked");
+
     // Both resets at their minimum length in mid-traffic
     configure(aborted);
     set_stops(15, 6);
