@@ -555,21 +555,32 @@ Run              Contents
                  random accepted configurations, source gaps
 ``edges``        Both row ends, every word boundary at eight phases, footprints inside
                  one pixel, wholly outside, clipped at the first and last rows, a
-                 second line that starts on a half row only with every bit of ``DYDJ``
+                 second line that starts on a half row only with every bit of ``DYDJ``,
+                 a beat into the next line on a sixteenth of a row after three ``DYDI``
+                 steps, a round-up that only the bits below bit 2 of the point decide,
+                 a saturation that only bit 11 of the rounded sum calls for, and the
+                 14-cycle latency from a row to the first beat that waits for it
 ``lines``        Line-crossing beats, a strip whose doses do not fill the last beat,
                  back-to-back strips, rows before a start, leftover rows taken at one
                  beat a cycle, framing,
                  a row beyond ``SRC_ROWS`` taken and counted while the strip runs, a
                  strip that reads no row followed by rows sent before the next start,
-                 lines 32 rows apart whose last line needs the low mark of the one before
+                 lines 32 rows apart whose last line needs the low mark of the one before,
+                 rows with room taken at one beat a cycle, and rows past the last
+                 line's low mark + 64 left waiting while the strip's last beat is held
 ``refuse``       Every refusal code beyond and at its limit, writes and starts while
                  ``BUSY``, ``CLEAR``
 ``regs``         Every register: reset value, read-back, read-only and unlisted addresses
 ``reset_core``   ``rst_n`` in mid-strip and in every cycle of a register access, the
-                 first access after it, both resets together at 120 ns, and ``rst_n``
-                 in each of 20 cycles from a dose beat on, with the pipeline full
+                 first access after it, both resets together at 120 ns, ``rst_n``
+                 in each of 20 cycles from a dose beat on, with the pipeline full, and
+                 ``rst_n`` while ``cfg_req`` is held over ``cfg_ack`` after a write
 ``reset_cfg``    ``cfg_rst_n`` likewise
 ===============  ==========================================================================
+
+In every run the host also checks that the first ``cfg_ack`` after a
+release of ``cfg_rst_n`` rises no earlier than the ninth ``cfg_clk`` edge
+(interface section 7).
 
 The bench of release 1.1 is the patched copy. Its case records carry a
 ceiling for each strip, the ``workload`` and ``stop`` strips run at ceilings
