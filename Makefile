@@ -64,6 +64,42 @@ model-tests:
 bench:
 	signoff run signoff/gbr.toml --only lock,design,bench,mutants,coverage
 
+# Own proofs of surviving mutants, each against a draw of its level and seed
+# made by the sign-off command in a folder of its own. A proof that is not
+# complete fails the target.
+PROOF_LIST    = tests/mutant_proofs.txt
+PROOF_SECONDS ?= 1800
+PROOF_ROWS    = $(shell awk '!/^\#/ && NF {print $$2 "_s" $$3 "_" $$4 ":" $$2 ":" $$3 ":" $$4 ":" $$5}' $(PROOF_LIST))
+PROOF_DRAWS   = $(sort $(foreach row,$(PROOF_ROWS),$(word 2,$(subst :, ,$(row)))_s$(word 3,$(subst :, ,$(row)))))
+
+.PHONY: mutant-proofs
+
+mutant-proofs: $(foreach row,$(PROOF_ROWS),build/proofs/$(firstword $(subst :, ,$(row)))/verdict.txt)
+	@cat $^ | tee build/proofs/summary.txt
+	@! grep -q "PROOF FAIL" build/proofs/summary.txt
+
+# $(1) draw folder name, $(2) level, $(3) seed
+define draw-rule
+build/draws/$(1)/mutants/mutated.v:
+	signoff run signoff/$(2).toml --only mutants --seed $(3) --out build/draws/$(1) \
+	  > build/draws/$(1).log 2>&1 || true
+	test -f $$@
+endef
+
+# $(1) proof name, $(2) level, $(3) seed, $(4) number, $(5) count bits
+define proof-rule
+build/proofs/$(1)/verdict.txt: scripts/mutant_proof.py build/draws/$(2)_s$(3)/mutants/mutated.v
+	@mkdir -p $$(@D)
+	-$(PYTHON) scripts/mutant_proof.py --number $(4) --seconds $(PROOF_SECONDS) \
+	  --mutated build/draws/$(2)_s$(3)/mutants/mutated.v --out $$(@D) \
+	  $(if $(filter counts,$(subst +, ,$(5))),--counts) $(if $(filter reset,$(subst +, ,$(5))),--reset-rule) > $$(@D)/run.log 2>&1
+	echo "$(1): $$$$(tail -1 $$(@D)/run.log)" > $$@
+endef
+
+$(foreach draw,$(PROOF_DRAWS),$(eval $(call draw-rule,$(draw),$(shell echo $(draw) | sed 's/_s[0-9]*$$//'),$(lastword $(subst _s, ,$(draw))))))
+proof-field = $(word $(1),$(subst :, ,$(2)))
+$(foreach row,$(PROOF_ROWS),$(eval $(call proof-rule,$(call proof-field,1,$(row)),$(call proof-field,2,$(row)),$(call proof-field,3,$(row)),$(call proof-field,4,$(row)),$(call proof-field,5,$(row)))))
+
 # ============================================================================
 # Synthesis
 # ============================================================================
