@@ -558,8 +558,9 @@ Run              Contents
                  second line that starts on a half row only with every bit of ``DYDJ``,
                  a beat into the next line on a sixteenth of a row after three ``DYDI``
                  steps, a round-up that only the bits below bit 2 of the point decide,
-                 a saturation that only bit 11 of the rounded sum calls for, and the
-                 14-cycle latency from a row to the first beat that waits for it
+                 a saturation that only bit 11 of the rounded sum calls for, one in
+                 lane 4 that only bit 16 calls for, and the 14-cycle latency from a
+                 row to the first beat that waits for it
 ``lines``        Line-crossing beats, a strip whose doses do not fill the last beat,
                  back-to-back strips, rows before a start, leftover rows taken at one
                  beat a cycle, framing,
@@ -568,9 +569,10 @@ Run              Contents
                  lines 32 rows apart whose last line needs the low mark of the one before,
                  rows with room taken at one beat a cycle, and rows past the last
                  line's low mark + 64 left waiting while the strip's last beat is held
-``refuse``       Every refusal code beyond and at its limit, writes and starts while
-                 ``BUSY``, ``CLEAR``
-``regs``         Every register: reset value, read-back, read-only and unlisted addresses
+``refuse``       Every refusal code beyond and at its limit, ``SPAN`` with a negative
+                 ``DYDI``, writes and starts while ``BUSY``, ``CLEAR``
+``regs``         Every register: reset value, read-back, read-only and unlisted addresses,
+                 and a write to an unlisted address while ``BUSY``
 ``reset_core``   ``rst_n`` in mid-strip and in every cycle of a register access, the
                  first access after it, both resets together at 120 ns, ``rst_n``
                  in each of 20 cycles from a dose beat on, with the pipeline full, and

@@ -560,6 +560,7 @@ module gbr_tb;
     run_strip("STPY", 0);
     run_strip("MIDF", 0);
     run_strip("SAT8", 0);
+    run_strip("SAT4", 0);
 
     // Row latency, with the strip waiting for its only row
     begin
@@ -873,6 +874,8 @@ module gbr_tb;
     send_all_rows(index, 0);
     start_strip(index);
     expect_reg(A_CTRL, '0, "CTRL after START");
+    // An unlisted write while busy must leave WRITE_REFUSED clear
+    reg_write(6'h0F, 32'hFFFF_FFFF);
     previous = '0;
     while (sink.outstanding() > 20) begin
       reg_read(A_STATUS, data);

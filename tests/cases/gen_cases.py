@@ -137,6 +137,12 @@ def accepted_cases(rng):
     # Rows 96 and up lie past the last line's low mark + 64
     add("LEND", config(x0=0x4000, dydj=0x200000, lines=2, src_rows=120))
 
+    # Lane 4 saturation on bit 16 alone. Pixels 32 apart leave only 0 to 31
+    # on the row, each over 32 full pixels of the ten rows of ones, so the
+    # area is 81920 and the rounded value 0x10040.
+    add("SAT4", config(y0=14 * ONE, dxdi=0x200000, fw=512, fh=160, lines=1, src_rows=24,
+                       gain=0xCD00), row_set="leftover")
+
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
     add("EPHS", config(x0=0, y0=0x8000, dxdj=0x1000, dydj=0x2000, fw=24, lines=8,
@@ -205,6 +211,7 @@ def refused_cases():
         dict(y0=0x7FFF_FFFF - 2 * ONE - 1023 * 0x40 + 1, dydj=ONE),
         dict(y0=-0x8000_0000, dydi=-1, dxdj=0),
         dict(y0=0x10000, lines=0xFFFF, dydj=0x8000, dydi=0),
+        dict(dydi=-0x400, dydj=0x1F0400, fw=512, fh=256),
     ]
     cases = []
     for number, change in enumerate(changes):
