@@ -567,16 +567,20 @@ Run              Contents
                  a row beyond ``SRC_ROWS`` taken and counted while the strip runs, a
                  strip that reads no row followed by rows sent before the next start,
                  lines 32 rows apart whose last line needs the low mark of the one before,
-                 rows with room taken at one beat a cycle, and rows past the last
-                 line's low mark + 64 left waiting while the strip's last beat is held
+                 rows with room taken at one beat a cycle, rows past the last
+                 line's low mark + 64 left waiting while the strip's last beat is held,
+                 and a single line on row 127 that needs its own low mark, with 129
+                 rows written and one row beyond ``SRC_ROWS`` discarded
 ``refuse``       Every refusal code beyond and at its limit, ``SPAN`` with a negative
                  ``DYDI``, writes and starts while ``BUSY``, ``CLEAR``
 ``regs``         Every register: reset value, read-back, read-only and unlisted addresses,
                  and a write to an unlisted address while ``BUSY``
 ``reset_core``   ``rst_n`` in mid-strip and in every cycle of a register access, the
                  first access after it, both resets together at 120 ns, ``rst_n``
-                 in each of 20 cycles from a dose beat on, with the pipeline full, and
-                 ``rst_n`` while ``cfg_req`` is held over ``cfg_ack`` after a write
+                 in each of 20 cycles from a dose beat on, with the pipeline full,
+                 ``rst_n`` while ``cfg_req`` is held over ``cfg_ack`` after a write, and
+                 strips of 129 and 4097 lines whose first two lines are checked before
+                 ``rst_n`` ends them
 ``reset_cfg``    ``cfg_rst_n`` likewise
 ===============  ==========================================================================
 

@@ -730,6 +730,24 @@ module gbr_tb;
                        held[31:16], progress[31:16]));
     end
     $display("lines        rows past the last low mark held to the strip end");
+
+    // Rows past the pool come from the next row set, which DEEP never reads.
+    // The last one lies beyond SRC_ROWS and must be discarded.
+    begin
+      int          index  = lookup("DEEP");
+      int          stored = int'(field(index, F_STORED));
+      int          rows   = int'(field(index, F_SRC));
+      logic [31:0] progress;
+      configure(index);
+      send_all_rows(index, 0);
+      send_rows(index, stored, rows + 1 - stored, 0);
+      start_strip(index);
+      finish_strip(index);
+      reg_read(A_PROGRESS, progress);
+      if (progress[31:16] != rows)
+        fail($sformatf("DEEP: %0d rows written, expected %0d", progress[31:16], rows));
+      $display("lines        line 0 on row 127, %0d rows written and one discarded", rows);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -976,6 +994,29 @@ module gbr_tb;
     $display("reset_core   rst_n in %0d cycles after a beat checked", steps);
   endtask
 
+  localparam logic [5:0] A_LINES = 6'h0B;
+
+  // LONG run with more lines than the model ran, then cut by rst_n after
+  // the last beat before line 2. The reset falls a quarter period after the
+  // clock edge that may send the next beat.
+  task automatic reset_in_long_strip(input int lines);
+    int    index = lookup("LONG");
+    string name  = $sformatf("LONG of %0d lines", lines);
+
+    configure(index);
+    reg_write(A_LINES, lines);
+    shadow[A_LINES] = lines;
+    send_all_rows(index, 0);
+    sink.expect_strip(field(index, F_TAG), int'(field(index, F_BEAT)),
+                      int'(field(index, F_BEATS)) - 1);
+    reg_write(A_CTRL, START);
+    wait_doses(name);
+    #(period_ns / 4.0);
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    expect_status('0, {name, " ended by rst_n"});
+    $display("reset_core   %s: lines 0 and 1 checked", name);
+  endtask
+
   task automatic test_reset_core();
     int          aborted = lookup("RSTA");
     int          after   = lookup("RSTB");
@@ -1080,6 +1121,10 @@ module gbr_tb;
     finish_strip(after);
     $display("reset_core   both resets at minimum length in mid-traffic checked");
     reset_in_flow(20);
+
+    // 128 and 4096 lines left after line 0
+    reset_in_long_strip(129);
+    reset_in_long_strip(4097);
     report_skid();
   endtask
 

@@ -143,6 +143,15 @@ def accepted_cases(rng):
     add("SAT4", config(y0=14 * ONE, dxdi=0x200000, fw=512, fh=160, lines=1, src_rows=24,
                        gain=0xCD00), row_set="leftover")
 
+    # Line 0 on row 127 needs its own low mark to let rows 64 and up in. The
+    # bench also sends rows from past the pool, which take the row count past
+    # 128 and beyond SRC_ROWS.
+    add("DEEP", config(x0=0x4000, y0=127 * ONE, lines=1, src_rows=129))
+
+    # Both lines on row 0. The bench raises LINES and checks the beats up to
+    # the one that crosses into line 2.
+    add("LONG", config(x0=0x4000, dydj=0, lines=2, src_rows=1))
+
     # Edges and clipping
     add("EIN1", config(x0=-0x1E000, fw=8, lines=1, src_rows=2))
     add("EPHS", config(x0=0, y0=0x8000, dxdj=0x1000, dydj=0x2000, fw=24, lines=8,
