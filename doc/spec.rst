@@ -1141,27 +1141,27 @@ clear of the sticky bits and the ``STATUS`` decode), an equal function is
 built from two nets below it. The table below maps each new gate to its
 spare; flow/metal_eco_map.txt holds the same connections.
 
-=====================  ==================  ========================================================
-Function               Spare               Inputs
-=====================  ==================  ========================================================
-lanes 0, 1 limited     island 20 nand2 0   not-over of lanes 0 and 1
-lanes 3, 4 not limited island 20 nor2 0    over of lanes 3 and 4
-lanes 2 to 4 limited   island 20 nand2 1   not-over of lane 2, the output above
-event, low             island 20 o21ai 0   both outputs above, the beat sent (``advance & d2_valid``)
-event                  island 20 nor2 1    the output above on both inputs
-event, low, driven     island 20 inv 1     the output above; drives the wire to island 15
-clear                  island 15 nor2 0    ``hold_wdata[1]`` (low), the ``CTRL`` write decode (low)
-flag's next state      island 15 o21ai 0   flag (low, from Q_N), clear, event (low)
-flag                   island 15 sdfrbp 0  ``D`` from the gate above
-STATUS read term       island 15 nor2 1    flag (low), decode of addresses 2, 6, 10 and 14 (low)
-read bit 10, low       island 17 a21oi 0   decode of addresses 0 to 3 and 16 to 19, the term above,
-                                           the read multiplexer's bit 10
-read bit 10            island 17 inv 1     drives ``read_hold_q[10]``'s ``D``
-ID read term, low      island 14 nand2 1   one input of the read multiplexer's bit 0 gate, on both
-                                           inputs
-ID read term           island 14 nor2 0    the output above, the ``ID`` address decode; it drives
-                                           that input in its place, so bit 0 reads 1 at address 0
-=====================  ==================  ========================================================
+======================  ==================  ========================================================
+Function                Spare               Inputs
+======================  ==================  ========================================================
+lanes 0, 1 limited      island 20 nand2 0   not-over of lanes 0 and 1
+lanes 3, 4 not limited  island 20 nor2 0    over of lanes 3 and 4
+lanes 2 to 4 limited    island 20 nand2 1   not-over of lane 2, the output above
+event, low              island 20 o21ai 0   both outputs above, the beat sent (``advance & d2_valid``)
+event                   island 20 nor2 1    the output above on both inputs
+event, low, driven      island 20 inv 1     the output above; drives the wire to island 15
+clear                   island 15 nor2 0    ``hold_wdata[1]`` (low), the ``CTRL`` write decode (low)
+flag's next state       island 15 o21ai 0   flag (low, from Q_N), clear, event (low)
+flag                    island 15 sdfrbp 0  ``D`` from the gate above
+STATUS read term        island 15 nor2 1    flag (low), decode of addresses 2, 6, 10 and 14 (low)
+read bit 10, low        island 17 a21oi 0   decode of addresses 0 to 3 and 16 to 19, the term above,
+                                            the read multiplexer's bit 10
+read bit 10             island 17 inv 1     drives ``read_hold_q[10]``'s ``D``
+ID read term, low       island 14 nand2 1   one input of the read multiplexer's bit 0 gate, on both
+                                            inputs
+ID read term            island 14 nor2 0    the output above, the ``ID`` address decode; it drives
+                                            that input in its place, so bit 0 reads 1 at address 0
+======================  ==================  ========================================================
 
 The change uses 14 spares of four islands. The flag's event logic stands
 in island 20, near the dose output's compares, the flag in island 15, next
