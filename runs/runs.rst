@@ -64,6 +64,7 @@ S12    4e9f27b  5      release     +0.220     0         +0.068    --           0
 S13    9ac9bb6  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
 S14    149ddac  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
 W1     40c6a95  5      mutants     --         --        --        --           --   --          w1_mutant_draws.rst
+W2     3539c43  5      mutants     --         --        --        --           --   --          w2_mutant_answers.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -107,4 +108,6 @@ S11 is the clean sign-off of all five levels for release 1.3, S12 and S13
 its release runs at two commits whose base faults were misconfigured, and
 S14 the release runs at the release commit 149ddac on S11's build. W1
 drew the bench's mutants at seeds 2 to 8 of the four levels with a bench;
-it changed no layout.
+it changed no layout. W2 answered its survivors and drew the held-out seeds
+9 to 12, first at 9156755 and again at 3539c43, the bench that it ends
+with.

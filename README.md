@@ -131,18 +131,19 @@ for its access edge and catches a planted fault that moves DONE and
 
 Since release 1.3 the bench has been gaining checks for release 1.4, which
 changes no RTL, layout or view. Draws of the mutants check at seeds 2 to 8
-left 36 distinct surviving mutants at the four levels with a bench (run
-W1, runs/w1_mutant_draws.rst), and seed 1, which is not the command's
-default draw, left four more. Nine of the 36 are answered so far by new
-phases and cases of the runs `lines`, `stop` and `edges`, each seen failing
-on its mutant and passing at 7.27 ns and 6.06 ns on all three RTL
-variants. The others stay listed in that record with what was read of
-them, including lost resets that are thought to change no output but have
-no proof yet. The held-out
-draws, the final draw of seeds 1 to 12, a clean `make signoff` and the
-release runs of release 1.4 have not been made. `make metal-source` and
-`make dose-max-source` now also rebuild their copies when a patch is taken
-away.
+left 36 distinct surviving mutants at the four levels with a bench, and
+seed 1, which is not the command's default draw, four more (run W1,
+runs/w1_mutant_draws.rst). Run W2 (runs/w2_mutant_answers.rst) brought each
+of them, and each survivor of the held-out draws of seeds 9 to 12, to one of
+three states: answered by a new phase or case of an existing run, seen
+failing on its mutant and passing at 7.27 ns and 6.06 ns on all three RTL
+variants; answered by the project's own proof that the mutant changes no
+output (`make mutant-proofs`, which starts both copies in reset and leaves
+both resets free in every later step); or listed with the attempts made.
+Of the 31 survivors of seeds 1 to 8 that run W1 left open, 10 are answered by tests, 4 by proof (9, 10, 13 and 14) and 17 stay listed: lost resets, the band store's read gate, reads and weights of the footprint generator and lane flags, each of which the own proof left undecided. The held-out draws left 17 survivors at variant A (62 over the four levels, 17 distinct) before any change for them; 8 are now answered by tests and 4 by proof, and the same draws at commit 3539c43 leave 9 survivors a level by the command's count, of which 5 stay listed (two counters that only strips of 105,000 to 524,000 cycles reach, a lost reset, and two flags the proof did not decide). All runs of a level take 1 to 2 s of simulation. The final draw of seeds 1 to 12 at one commit, the rebase of the
+bench patches, a clean `make signoff` and the release runs of release 1.4
+have not been made. `make metal-source` and `make dose-max-source` now also
+rebuild their copies when a patch is taken away.
 
 Open and known weaknesses: the clean run was made at 4e9f27b, two commits
 before the release commit, and not repeated, as said above; the base's
@@ -159,17 +160,19 @@ rebuild to one of two detailed routes (run D2), and S11 gave the other one;
 the collision run's prediction rests on the register port's cycle counts
 (two synchronizer stages, the port's states) and holds only at a `clk`
 period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; mutant
-draws other than sign-off's default (seeds 2 to 8) left 36 surviving
-mutants (band writer, footprint generator, lanes, rounding, band store
-gates, register port, flops without a reset), of which 27 are still open,
-and seed 1 four more (run W1); the
+draws other than sign-off's default leave surviving mutants that no test
+shows and no own proof has decided (band store read gate, flops without a
+reset, footprint generator reads and weights, lane flags), listed with the
+attempts made in run W2, and two counters that only strips longer than the
+bench's time allows reach; the
 change's timing models are written with a timer setting that the models of
 releases 1.0 to 1.2 do not use; the earlier weaknesses of release 1.2 stand
 (IR from ideal pins or an assumed bump plan, no test access to the SRAMs,
 an unobservable count offset, arithmetic points of sign-off's rtl check
 left to random cycles and proved by the own check, four crossing exceptions
 lost before the tree, lumped input wires in the models, long scan links of
-the dose ceiling ECO, no start-to-first-beat latency in the specification).
+the dose ceiling ECO, no start-to-first-beat latency in the specification,
+which now gives only the latency from a row to the first beat that waits for it).
 
 ## Releases
 
