@@ -208,6 +208,10 @@ and mutant_proof.py does not take that step yet, so ``make mutant-proofs``
 reports it undecided. Survivor 14 is proved at variant A only; the port's
 RTL is the same in C, but the C proof did not end in its budget.
 
+The same second run, with a budget of 600 s, was then made on each of the
+25 miters left undecided. It proved none of them, so the survivors below
+stay listed with three attempts where a test was tried, and two otherwise.
+
 Listed survivors
 ================
 
