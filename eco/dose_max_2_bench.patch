@@ -22,7 +22,7 @@
    input  logic        clk,
 --- a/tb/gbr_tb.sv
 +++ b/tb/gbr_tb.sv
-@@ -22,8 +22,9 @@
+@@ -22,8 +22,9 @@ module gbr_tb;
    localparam logic [5:0] A_PROGRESS = 6'h03;
    localparam logic [5:0] A_X0       = 6'h04;
    localparam logic [5:0] A_GAIN     = 6'h0D;
@@ -33,7 +33,7 @@
  
    localparam logic [31:0] BUSY      = 32'h001;
    localparam logic [31:0] DONE      = 32'h002;
-@@ -34,18 +35,21 @@
+@@ -34,18 +35,21 @@ module gbr_tb;
    localparam logic [31:0] START     = 32'h1;
    localparam logic [31:0] CLEAR     = 32'h2;
  
@@ -66,7 +66,7 @@
  
    // --------------------------------------------------------------------------
    // Clocks, resets and the design
-@@ -255,7 +259,7 @@
+@@ -255,7 +259,7 @@ module gbr_tb;
    endfunction
  
    initial begin
@@ -75,7 +75,7 @@
      case_count = int'(table_words[1]);
    end
  
-@@ -263,11 +267,30 @@
+@@ -263,11 +267,30 @@ module gbr_tb;
    // Register access
    // --------------------------------------------------------------------------
  
@@ -107,7 +107,7 @@
    endtask
  
    task automatic reg_write(input logic [5:0] address, input logic [31:0] data);
-@@ -300,7 +323,7 @@
+@@ -300,7 +323,7 @@ module gbr_tb;
  
    // Configuration registers written only where they differ
    task automatic configure(input int index);
@@ -116,7 +116,7 @@
        logic [31:0] value = field(index, address - 3);
        if (value !== shadow[address]) begin
          reg_write(6'(address), value);
-@@ -316,7 +339,7 @@
+@@ -316,7 +339,7 @@ module gbr_tb;
    function automatic int lookup(input logic [31:0] tag);
      int index = find(tag);
      if (index < 0) begin
@@ -125,7 +125,7 @@
        $finish;
      end
      return index;
-@@ -637,11 +660,12 @@
+@@ -783,11 +806,12 @@ module gbr_tb;
      send_rows(base, 0, 2, 0);
      start_strip(base);
      expect_status(BUSY, "BASE running");
@@ -141,7 +141,7 @@
        expect_reg(6'(address), shadow[address], "configuration kept while busy");
      reg_write(A_CTRL, START);
      expect_status(BUSY | WREF | REFUSED | 32'h10, "start while busy");
-@@ -659,6 +683,15 @@
+@@ -805,6 +829,15 @@ module gbr_tb;
      set_stops(0, 1);
      $display("refuse       writes, start, clear and clear-start while busy checked");
  
@@ -157,7 +157,7 @@
      // Clear and start together after a refusal
      configure(lookup("RF00"));
      reg_write(A_CTRL, START);
-@@ -682,20 +715,6 @@
+@@ -828,20 +861,6 @@ module gbr_tb;
    // Run: regs
    // --------------------------------------------------------------------------
  
@@ -178,7 +178,7 @@
    task automatic test_regs();
      logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5, 32'h0000_0000};
      logic [31:0] data;
-@@ -710,17 +729,17 @@
+@@ -856,17 +875,17 @@ module gbr_tb;
      $display("regs         reset values of all 64 addresses checked");
  
      // Read back with the unused bits at 0
@@ -199,7 +199,7 @@
        expect_reg(6'(address), shadow[address], "distinct values");
      $display("regs         read back of every configuration register checked");
  
-@@ -733,11 +752,11 @@
+@@ -879,11 +898,11 @@ module gbr_tb;
      expect_status('0, "STATUS after writes");
      expect_reg(A_PROGRESS, '0, "PROGRESS after write");
      expect_reg(A_CTRL, '0, "CTRL reads 0");
@@ -214,7 +214,7 @@
                   "after unlisted writes");
      $display("regs         read-only, control and unlisted addresses checked");
  
-@@ -822,6 +841,7 @@
+@@ -1020,6 +1039,7 @@ module gbr_tb;
    task automatic test_reset_core();
      int          aborted = lookup("RSTA");
      int          after   = lookup("RSTB");
@@ -222,7 +222,7 @@
      logic [31:0] data;
      bit          completed;
      bit          acked;
-@@ -843,13 +863,16 @@
+@@ -1041,13 +1061,16 @@ module gbr_tb;
        end
      join
      expect_status('0, "strip ended by rst_n");
@@ -242,7 +242,7 @@
  
      // Access in the first cycle after rst_n
      #($urandom_range(30) + 0.21);
-@@ -861,7 +884,22 @@
+@@ -1059,7 +1082,22 @@ module gbr_tb;
      first_access(1'b0, A_GAIN, '0, data);
      if (data !== '0)
        fail($sformatf("read in the first cycle after rst_n returned %08h", data));
@@ -266,7 +266,7 @@
  
      // rst_n falling in every core cycle of a write and of a read
      measure_access(length_ns);
-@@ -902,6 +940,7 @@
+@@ -1114,6 +1152,7 @@ module gbr_tb;
      if (data !== ID_VALUE)
        fail($sformatf("ID read in the first cycle after both resets: %08h", data));
      expect_status('0, "after both resets");
@@ -274,7 +274,7 @@
      set_stops(0, 1);
      configure(after);
      send_all_rows(after, 0);
-@@ -946,6 +985,7 @@
+@@ -1163,6 +1202,7 @@ module gbr_tb;
        end
      join
      finish_strip(running);
@@ -282,7 +282,7 @@
      $display("reset_cfg    cfg_rst_n in mid-strip: strip completed and checked");
  
      // Access in the first cycle after cfg_rst_n
-@@ -959,8 +999,18 @@
+@@ -1176,8 +1216,18 @@ module gbr_tb;
      first_access(1'b0, A_ID, '0, data);
      if (data !== ID_VALUE)
        fail($sformatf("ID read in the first cycle after cfg_rst_n: %08h", data));
@@ -301,10 +301,11 @@
      // cfg_rst_n falling in every core cycle of a write: performed once or not at all
      measure_access(length_ns);
      steps = int'((length_ns + 40.0) / period_ns);
-@@ -1036,6 +1086,28 @@
+@@ -1252,6 +1302,28 @@ module gbr_tb;
+     report_skid();
    endtask
  
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
 +  // Run: ceiling
 +  // --------------------------------------------------------------------------
 +
@@ -326,11 +327,10 @@
 +    report_skid();
 +  endtask
 +
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
    // Run selection
    // --------------------------------------------------------------------------
- 
-@@ -1051,7 +1123,7 @@
+@@ -1268,7 +1340,7 @@ module gbr_tb;
      #65;
      pulse_reset(1'b1, 1'b1, RESET_NS);
      if (table_words[0] !== 32'h4742_5243 || case_count < 1 || case_count > CASE_LIMIT) begin
@@ -339,7 +339,7 @@
        $finish;
      end
      repeat (4) @(posedge cfg_clk);
-@@ -1066,6 +1138,7 @@
+@@ -1283,6 +1355,7 @@ module gbr_tb;
        "regs":       begin watchdog_ns = 0.6e6; test_regs();       end
        "reset_core": begin watchdog_ns = 0.6e6; test_reset_core(); end
        "reset_cfg":  begin watchdog_ns = 0.6e6; test_reset_cfg();  end
@@ -357,7 +357,7 @@
  import random
  import sys
  from pathlib import Path
-@@ -70,12 +71,12 @@
+@@ -70,12 +71,12 @@ class RowFile:
  # -----------------------------------------------------------------------------
  
  def config(x0=0, y0=0, dxdi=ONE, dxdj=0, dydi=0, dydj=ONE, fw=16, fh=16, lines=1,
@@ -372,7 +372,7 @@
  
  
  def rows_needed(beats):
-@@ -94,25 +95,26 @@
+@@ -94,25 +95,26 @@ def accepted_cases(rng):
          cases.append((tag, cfg, row_set, window))
  
      # Sustained identity-scale strip, rows streaming one per line
@@ -403,8 +403,8 @@
 +                       lines=3, src_rows=4, gain=0xFFFF, ceiling=0x33))
      for number in range(10):
          add("RND%d" % number, random_config(rng))
- 
-@@ -123,7 +125,7 @@
+     # Lines 32 rows apart, so line 2 needs rows that only a low mark past
+@@ -159,7 +161,7 @@ def accepted_cases(rng):
      add("EWID", config(x0=-0x100000, dxdj=0x1800, dydj=0x20000, fw=512, fh=32, lines=3,
                         src_rows=8))
      add("EOUT", config(x0=ONE, dxdj=-0x90000, lines=2, src_rows=3))
@@ -413,7 +413,7 @@
      # Line 2 starts in lane 3 with its pixels 0 and 1 in words 0 and 1, so the
      # window must follow lane 3 and not lane 4
      add("EWIN", config(x0=0x280000, dxdi=0x200000, fw=128, lines=3, src_rows=4))
-@@ -131,13 +133,14 @@
+@@ -167,13 +169,14 @@ def accepted_cases(rng):
      # Lines and strip boundaries
      add("LIN1", config(x0=0x6000, y0=0x8000, lines=1, src_rows=2))
      add("LIN2", config(x0=0xC000, y0=0x3000, dxdj=0x4000, fw=18, fh=20, lines=2,
@@ -430,7 +430,7 @@
      add("LM01", config(x0=-0x80000, y0=0, dxdi=0x200000, dydi=0x400, dydj=0x1F03FF,
                         fw=512, fh=256, lines=2, src_rows=64))
      add("LM02", config(x0=0x1234567, y0=0x100000, dxdi=0, dydi=-0x400, dydj=0, fw=1, fh=1,
-@@ -148,10 +151,21 @@
+@@ -184,10 +187,21 @@ def accepted_cases(rng):
                         dxdj=-0x40, lines=3, src_rows=6))
  
      # Registers and resets
@@ -455,7 +455,7 @@
      return cases
  
  
-@@ -187,7 +201,8 @@
+@@ -224,7 +238,8 @@ def refused_cases():
      ]
      cases = []
      for number, change in enumerate(changes):
@@ -465,7 +465,7 @@
          fields.update(change)
          cfg = config(**fields)
          code = model.check_start(cfg)
-@@ -202,7 +217,7 @@
+@@ -239,7 +254,7 @@ def refused_cases():
  
  def registers(cfg):
      words = model.register_words(cfg)
@@ -474,7 +474,7 @@
  
  
  def write_hex(path, digits, values):
-@@ -219,7 +234,7 @@
+@@ -256,7 +271,7 @@ def main():
      row_file.add("pool", pool)
      row_file.add("leftover", pool[:14] + [ALL_ONES] * 10)
  
@@ -483,7 +483,7 @@
      for tag, cfg, row_set, window in accepted_cases(rng):
          assert model.check_start(cfg) == model.ACCEPTED, tag
          first_row, stored = row_file.sets[row_set]
-@@ -232,6 +247,12 @@
+@@ -269,6 +284,12 @@ def main():
          words = model.beat_words(doses)
          assert len(words) == len(beats)
  
@@ -496,7 +496,7 @@
          window_first = window_last = 0
          if window:
              window_first = -(-window[0] * model.PIXELS // model.LANES)
-@@ -243,6 +264,8 @@
+@@ -280,6 +301,8 @@ def main():
          records.append([tag_value(tag), *registers(cfg), 0, first_row, stored, needed,
                          first_beat, len(beats), window_first, window_last])
  

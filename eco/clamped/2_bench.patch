@@ -9,7 +9,7 @@
    parameter int    BEAT_LIMIT = 32768
  ) (
    input  logic        clk,
-@@ -21,7 +21,7 @@
+@@ -21,7 +21,7 @@ module gbr_dose_sink #(
      bit [31:0] tag;
    } entry_t;
  
@@ -18,7 +18,7 @@
    entry_t      pending [$];
    longint      cycle        = 0;
    int          errors       = 0;
-@@ -35,6 +35,9 @@
+@@ -35,6 +35,9 @@ module gbr_dose_sink #(
    longint      beat_cycle [8192];
    realtime     beat_time  [8192];
  
@@ -28,7 +28,7 @@
    // Stop pattern
    int          stop_pct     = 0;
    int          stop_max     = 1;
-@@ -110,6 +113,8 @@
+@@ -110,6 +113,8 @@ module gbr_dose_sink #(
            fail($sformatf("strip %s beat %0d (doses %0d to %0d) at %0t: expected %012h, seen %012h",
                           entry.tag, entry.number, 6 * entry.number, 6 * entry.number + 5,
                           $realtime, beats[entry.index][47:0], data));
@@ -50,7 +50,7 @@
    input  logic        clk,
 --- a/tb/gbr_tb.sv
 +++ b/tb/gbr_tb.sv
-@@ -24,18 +24,19 @@
+@@ -24,18 +24,19 @@ module gbr_tb;
    localparam logic [5:0] A_GAIN     = 6'h0D;
    localparam logic [5:0] A_DOSE_MAX = 6'h0E;
  
@@ -72,7 +72,7 @@
  
    // Record fields written by gen_cases.py
    localparam int F_TAG      = 0;
-@@ -50,6 +51,9 @@
+@@ -50,6 +51,9 @@ module gbr_tb;
    localparam int F_BEATS    = 17;
    localparam int F_WIN0     = 18;
    localparam int F_WIN1     = 19;
@@ -82,7 +82,7 @@
  
    // --------------------------------------------------------------------------
    // Clocks, resets and the design
-@@ -192,6 +196,7 @@
+@@ -192,6 +196,7 @@ module gbr_tb;
        rst_n = 1'b0;
        sink.drop_pending();
        forget_registers();
@@ -90,10 +90,11 @@
      end
      if (port)
        cfg_rst_n = 1'b0;
-@@ -264,6 +269,121 @@
+@@ -263,6 +268,121 @@ module gbr_tb;
+     case_count = int'(table_words[1]);
    end
  
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
 +  // Clamped flag
 +  // --------------------------------------------------------------------------
 +
@@ -208,11 +209,10 @@
 +    end
 +  endfunction
 +
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
    // Register access
    // --------------------------------------------------------------------------
- 
-@@ -293,19 +413,47 @@
+@@ -293,19 +413,47 @@ module gbr_tb;
        shadow[address] = reset_value(address);
    endtask
  
@@ -268,7 +268,7 @@
    endtask
  
    task automatic expect_reg(input logic [5:0] address, input logic [31:0] expected,
-@@ -317,8 +465,16 @@
+@@ -317,8 +465,16 @@ module gbr_tb;
                       what, address, data, expected, $realtime));
    endtask
  
@@ -287,7 +287,7 @@
    endtask
  
    // Configuration registers written only where they differ
-@@ -365,6 +521,7 @@
+@@ -365,6 +521,7 @@ module gbr_tb;
      reg_read(A_STATUS, status);
      if ((status & BUSY) == 0 || (status & REFUSED) != 0)
        fail($sformatf("%s not started: STATUS %08h at %0t", tag_text(index), status, $realtime));
@@ -295,7 +295,7 @@
    endtask
  
    task automatic wait_doses(input string what);
-@@ -387,14 +544,15 @@
+@@ -387,14 +544,15 @@ module gbr_tb;
    endtask
  
    // End of a strip: every beat seen, then status and progress
@@ -313,7 +313,7 @@
      reg_read(A_PROGRESS, progress);
      rows = int'(progress[31:16]);
      if (int'(progress[15:0]) != lines || rows < int'(field(index, F_NEEDED))
-@@ -403,12 +561,13 @@
+@@ -403,12 +561,13 @@ module gbr_tb;
                       name, progress, lines, field(index, F_NEEDED), field(index, F_SRC)));
    endtask
  
@@ -329,7 +329,7 @@
      $display("%-12s %0d beats checked, gap %0d%%, %0d stops so far",
               tag_text(index), field(index, F_BEATS), gap_pct, sink.toggles);
    endtask
-@@ -701,8 +860,9 @@
+@@ -847,8 +1006,9 @@ module gbr_tb;
      expect_doses(valid);
      reg_write(A_CTRL, CLEAR | START);
      reg_read(A_STATUS, data);
@@ -340,7 +340,7 @@
      finish_strip(valid);
      configure(lookup("RF11"));
      reg_write(A_CTRL, CLEAR | START);
-@@ -768,8 +928,9 @@
+@@ -916,8 +1076,9 @@ module gbr_tb;
      previous = '0;
      while (sink.outstanding() > 20) begin
        reg_read(A_STATUS, data);
@@ -351,7 +351,7 @@
        reg_read(A_PROGRESS, data);
        if (data[15:0] < previous[15:0] || data[31:16] < previous[31:16])
          fail($sformatf("PROGRESS went from %08h to %08h", previous, data));
-@@ -1046,12 +1207,13 @@
+@@ -1263,12 +1424,13 @@ module gbr_tb;
        expect_doses(short);
        access_with_reset(1'b1, A_CTRL, START, 1'b0, offset_ns, data, completed, acked, timing);
        first_access(1'b0, A_STATUS, '0, data);
@@ -366,10 +366,11 @@
            fail($sformatf("start with cfg_rst_n %0.2f ns into it: STATUS %08h", offset_ns, data));
          if (completed)
            fail($sformatf("acknowledged start with cfg_rst_n %0.2f ns into it not performed (%s)",
-@@ -1108,6 +1270,302 @@
+@@ -1324,6 +1486,302 @@ module gbr_tb;
+     report_skid();
    endtask
  
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
 +  // Run: clamped
 +  // --------------------------------------------------------------------------
 +
@@ -665,11 +666,10 @@
 +               sweep_trials[3][steps[3] + EDGE_BASE]);
 +  endtask
 +
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
    // Run selection
    // --------------------------------------------------------------------------
- 
-@@ -1126,6 +1584,8 @@
+@@ -1343,6 +1801,8 @@ module gbr_tb;
        fail({CASE_FILE, " missing or stale"});
        $finish;
      end
@@ -678,7 +678,7 @@
      repeat (4) @(posedge cfg_clk);
  
      case (test)
-@@ -1139,6 +1599,8 @@
+@@ -1356,6 +1816,8 @@ module gbr_tb;
        "reset_core": begin watchdog_ns = 0.6e6; test_reset_core(); end
        "reset_cfg":  begin watchdog_ns = 0.6e6; test_reset_cfg();  end
        "ceiling":    begin watchdog_ns = 0.3e6; test_ceiling();    end
@@ -689,7 +689,7 @@
  
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -16,6 +16,13 @@
+@@ -16,6 +16,13 @@ import gbr_model as model  # noqa: E402
  ONE = 1 << 16
  MAGIC = 0x4742_5243
  RECORD_WORDS = 24
@@ -703,7 +703,7 @@
  HEADER = "// Generated by tests/cases/gen_cases.py from the reference model. Do not edit.\n"
  
  
-@@ -56,6 +63,20 @@
+@@ -56,6 +63,20 @@ def random_row(rng):
  ALL_ONES = (1 << model.PIXELS) - 1
  
  
@@ -724,7 +724,7 @@
  class RowFile:
      def __init__(self):
          self.rows = []
-@@ -166,6 +187,19 @@
+@@ -202,6 +223,19 @@ def accepted_cases(rng):
          add("CL%02X" % ceiling, config(x0=0x3123, y0=0x8765, dxdi=0xE35F, dydi=0x37,
                                         dydj=0x2C000, fw=23, fh=21, lines=2, src_rows=16,
                                         gain=0xFFFF, ceiling=ceiling))
@@ -744,7 +744,7 @@
      return cases
  
  
-@@ -233,6 +267,10 @@
+@@ -270,6 +304,10 @@ def main():
      pool = [random_row(rng) for _ in range(128)]
      row_file.add("pool", pool)
      row_file.add("leftover", pool[:14] + [ALL_ONES] * 10)
@@ -755,7 +755,7 @@
  
      records, beat_words, peaks = [], [], {}
      for tag, cfg, row_set, window in accepted_cases(rng):
-@@ -247,29 +285,43 @@
+@@ -284,29 +322,43 @@ def main():
          words = model.beat_words(doses)
          assert len(words) == len(beats)
  
@@ -806,7 +806,7 @@
      words += [0] * (RECORD_WORDS - len(words))
      for record in records:
          words += record + [0] * (RECORD_WORDS - len(record))
-@@ -280,7 +332,7 @@
+@@ -317,7 +369,7 @@ def main():
  
      write_hex(HERE / "cases.hex", 8, words)
      write_hex(HERE / "rows.hex", 16, row_words)
