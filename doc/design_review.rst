@@ -443,8 +443,8 @@ found the cases below.
 
 Release 1.4 answers the surviving mutants of draws other than the sign-off
 command's default with better tests and leaves the design as released. A
-review of that plan found the cases below. The release runs are still to
-come, so the last column says what has run so far.
+review of that plan found the cases below. The last column names the runs
+of release 1.4 that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ come, so the last column says what has run so far.
    * - M1
      - The command allows twelve runs and the flag level lists twelve. A survivor answered by a new run would have to be listed there too, a thirteenth run fails the design check, and adding one to the grade's list breaks the planted fault that rewrites that list line by line (``bench_old_period``).
      - The run lists of every level stay as they are. A new test is a phase or case of an existing run, never an ``[[extra_bench]]``, which a release run leaves out.
-     - design check of every level (passed with the bench of record W2); faults check of ``gbr_165`` at ``--release`` (not yet run)
+     - design check of every level in run S15, with every level's run list equal to release 1.3's; faults check of ``gbr_165`` at ``--release`` in run S16, which caught ``bench_old_period`` with the run list unchanged
    * - M2
      - A proof that starts both copies reset and then holds ``rst_n`` high finds no difference for a lost reset on a band-writer counter, since both copies start at 0, while a core reset in mid-strip leaves the mutant's old value and writes the wrong rows.
      - Both resets stay free inputs in every cycle of the project's own proof.
@@ -465,12 +465,12 @@ come, so the last column says what has run so far.
    * - M3
      - A later change to a run moves where a strip wraps, so a survivor answered earlier by a check at that wrap survives again, and no draw other than the default is repeated.
      - After the last bench change, seeds 1 to 12 of every variant are drawn again at one commit, and that draw gives the release figures.
-     - not yet run; the working seeds were drawn again at df010e8 and, for variants A and C, at 8775c5c (record W1), and the held-out seeds once at 9156755 (record W2)
+     - run W3: the default draw and seeds 1 to 12 of every variant at 9da2d89, the release commit; no survivor answered by a test came back and none was new
    * - M4
      - The dose ceiling copy's bench also runs at 7.27 ns (``gbr_dose_max``, in CI). A new check that predicts ``clk`` edges of the register port, tuned at 6.06 ns, fails at 7.27 ns when the bench lands.
      - Every changed run passes at both periods before a draw counts, and variant B is drawn at both levels.
-     - every run of variants A, B and C at both periods with the bench of record W2, and the bench checks of the four levels; variant B drawn at both levels at seeds 9 to 12; CI
+     - every run of variants A, B and C at both periods with the bench of record W2; the bench checks of all five levels in run S15; variant B drawn at both levels at every seed in run W3; CI
    * - M5
      - A survivor in a high bit of a read-only count cannot be preset by any register that the host writes, and a force on an internal signal is barred by the design check and has no name in the netlist at gate level.
      - Configuration means only registers that the host writes through the register port. A counter beyond that stays listed with the run length that a test would need.
-     - survivor table of record W2: survivor 48 (``lines_done[9]``) stays listed with the 104,858 cycles that a test would need, and survivor 44 is reached through ``LINES``, which the host writes
+     - survivor tables of records W2 and W3: survivor 48 (``lines_done[9]``) stays listed with the 104,858 cycles that a test would need, and survivor 44 is reached through ``LINES``, which the host writes

@@ -358,6 +358,10 @@ after release 1.3, 43 islands are untouched and four are partly used
 1.3's final layout, keep the base layers and the upper metals, and be
 routed as section 13.5 of the specification describes.
 
+Release 1.4 changes only the testbench and its patches. Its views are
+release 1.3's, rebuilt byte for byte in its clean sign-off (run S15), so a
+chip that takes release 1.3 needs no change for it.
+
 13 Rebuilding releases 1.0 and 1.1
 ===================================
 

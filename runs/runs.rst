@@ -65,6 +65,9 @@ S13    9ac9bb6  5      release     +0.220     0         +0.068    --           0
 S14    149ddac  5      release     +0.220     0         +0.068    --           0    628,590     s11_release_1_3.rst
 W1     40c6a95  5      mutants     --         --        --        --           --   --          w1_mutant_draws.rst
 W2     3539c43  5      mutants     --         --        --        --           --   --          w2_mutant_answers.rst
+W3     9da2d89  5      mutants     --         --        --        --           --   --          s15_release_1_4.rst
+S15    9da2d89  5      sign-off    +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
+S16    9da2d89  5      release     +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -111,3 +114,9 @@ drew the bench's mutants at seeds 2 to 8 of the four levels with a bench;
 it changed no layout. W2 answered its survivors and drew the held-out seeds
 9 to 12, first at 9156755 and again at 3539c43, the bench that it ends
 with.
+
+Release 1.4 is commit 9da2d89, the bench of W2 with its two patches
+rebased. W3 is its final draw of the mutants check (the default draw and
+seeds 1 to 12 at the four levels with a bench), S15 its clean sign-off of
+all five levels and S16 its release runs on S15's build; the rows of S15
+and S16 give the change, whose layout equals C3's.

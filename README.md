@@ -8,14 +8,18 @@ sends five 8-bit doses a beat to the modulator, each capped at the
 programmable ceiling `DOSE_MAX`. It is hardened as one flat macro on IHP
 SG13G2, 1,687.20 by 1,217.16 um.
 
-This is release 1.3, commit 149ddac: the 165 MHz grade laid out again with
-47 islands of spare cells, and one metal-only change on that base, which adds the sticky
-`STATUS.CLAMPED` flag (a dose above `DOSE_MAX` was limited) and reads `ID`
-version 0x03. The change connects 14 spare cells and routes 34 nets on
-Metal1 to Metal4, so a later change of the same kind needs new masks of
-those metals only. The chip takes release 1.3's views in place of release
-1.2's: same outline, pins and pin order, its own timing models and clock
-arrival.
+This is release 1.4, commit 9da2d89: the design, layouts and views of
+release 1.3, signed off again with a stronger testbench. Release 1.3 is the
+165 MHz grade laid out again with 47 islands of spare cells, and one
+metal-only change on that base, which adds the sticky `STATUS.CLAMPED` flag
+(a dose above `DOSE_MAX` was limited) and reads `ID` version 0x03. The
+change connects 14 spare cells and routes 34 nets on Metal1 to Metal4, so a
+later change of the same kind needs new masks of those metals only. Release
+1.4 changes no RTL, design patch, layout or view: its bench has new checks
+in its existing runs, so that the mutants that earlier draws of the
+sign-off command's mutants check left alive are caught, proved harmless or
+listed with a reason. The chip keeps release 1.3's views, which rebuilt
+byte for byte at release 1.4.
 
 ![Release 1.3 with its spare islands](doc/images/gbr_165_spare.png)
 
@@ -31,15 +35,16 @@ with its driver alone, has no wire).*
 
 ## What the chip takes
 
-Release 1.3's views are those of level `gbr_165_metal`, built by `make
+Release 1.4's views are release 1.3's, those of level `gbr_165_metal`, built by `make
 metal-views` and `make metal-handoff` into build/gbr_165_metal/views/ with
 a manifest of checksums: GDS, LEF, Liberty (`func` and `shift`, slow and
 fast), netlist, SPEF (slow, fast) and SDC. The LEF and the four timing
 models are committed in views/gbr_165_metal/. The LEF has release 1.2's
 outline and all 209 pins with the same places, layers and shapes. The chip
 balances its clock to release 1.3's mean arrival at the port registers
-(doc/integration.rst, section 12). The manifest of run S11, the clean
-sign-off of the release, gives these checksums (sha256, first 16 digits).
+(doc/integration.rst, section 12). The manifest of run S15, the clean
+sign-off of release 1.4, gives these checksums (sha256, first 16 digits),
+which are those of release 1.3's manifest (run S11).
 The timing models are written with the inputs of a gate timed one by one,
 as sign-off's timer does (run K1); the other views equal run C3's.
 
@@ -53,67 +58,120 @@ as sign-off's timer does (run K1); the other views equal run C3's.
 | gbr_slow.spef, gbr_fast.spef | 50cb727ee3ad4384, 5e0c9025a3533073 |
 | gbr_func.sdc, gbr_shift.sdc | 797cf8190fe21e3f, aa66069f121b0a6c |
 
-## Targets of release 1.3
+## Targets of release 1.4
 
 The figures below are those of the sign-off command on the final layout of
-the metal-only change (level `gbr_165_metal`) in run S11, the clean
-sign-off of the release, whose layout equals that of run C3 by checksum,
-unless a project check is named. They are at the slow corner (1.08 V,
+the metal-only change (level `gbr_165_metal`) in run S15, the clean
+sign-off of release 1.4, whose layout equals those of runs C3 and S11 by
+checksum, unless a project check is named. They are at the slow corner (1.08 V,
 125 C) unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period, `clk` | 6.06 ns | met, setup slack +0.220 ns | S11 |
-| Period, `cfg_clk` | 20 ns | met | S11 |
-| Period, shift | 40 ns | met, setup slack +0.596 ns | S11 |
-| Setup, typical / fast | 0 ns | +1.119 / +1.618 ns | S11 |
-| Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.165 / +0.113 / +0.068 ns (shift fast +0.068 ns) | S11 |
-| Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.347 ns of the mean arrival | S11 |
-| Clock insertion delay | 2.7 ns | 2.506 ns at the latest leaf register, 2.350 ns mean (`make metal-own-checks`) | S11 |
-| Static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS fed at the pins; 0.23% / 0.20% from a 150 um bump grid | S11 |
-| Idle / full-load power | 15% | 8.3%: 4.99 mW idle, 60.04 mW full load, standard cells at typical, `workload` at 6.06 ns | S11 |
-| Throughput | 97% of the formula | 99% (`workload` run at 6.06 ns) | S11 |
-| Skid after stop | 4 beats | 2 beats | S11 |
-| Cells | 62,000 | 32,685 logic cells, 41,139 placed, 645 of them spares | S11 |
-| Spares | at most 0.4% of the core, about 140 um apart | 6,087 um2 (0.306%) in 47 islands, 137.5 um to the farthest cell (spare check) | S11 |
-| Change | no cell added, removed, moved or resized | 0 / 0 / 0 / 0; 14 spares used, 34 nets rerouted (bound 34) on Metal1 to Metal4 | S11 |
-| Held layers | Metal5, TopMetal1, Via4, TopVia1 and base layers unchanged | unchanged (frozen check) | S11 |
+| Period, `clk` | 6.06 ns | met, setup slack +0.220 ns | S15 |
+| Period, `cfg_clk` | 20 ns | met | S15 |
+| Period, shift | 40 ns | met, setup slack +0.596 ns | S15 |
+| Setup, typical / fast | 0 ns | +1.119 / +1.618 ns | S15 |
+| Hold, slow / typical / fast | 0 ns, 0.05 ns uncertainty | +0.165 / +0.113 / +0.068 ns (shift fast +0.068 ns) | S15 |
+| Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.347 ns of the mean arrival | S15 |
+| Clock insertion delay | 2.7 ns | 2.506 ns at the latest leaf register, 2.350 ns mean (`make metal-own-checks`) | S15 |
+| Static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS fed at the pins; 0.23% / 0.20% from a 150 um bump grid | S15 |
+| Idle / full-load power | 15% | 8.3%: 4.99 mW idle, 60.04 mW full load, standard cells at typical, `workload` at 6.06 ns | S15 |
+| Throughput | 97% of the formula | 99% (`workload` run at 6.06 ns) | S15 |
+| Skid after stop | 4 beats | 2 beats | S15 |
+| Cells | 62,000 | 32,685 logic cells, 41,139 placed, 645 of them spares | S15 |
+| Spares | at most 0.4% of the core, about 140 um apart | 6,087 um2 (0.306%) in 47 islands, 137.5 um to the farthest cell (spare check) | S15 |
+| Change | no cell added, removed, moved or resized | 0 / 0 / 0 / 0; 14 spares used, 34 nets rerouted (bound 34) on Metal1 to Metal4 | S15 |
+| Held layers | Metal5, TopMetal1, Via4, TopVia1 and base layers unchanged | unchanged (frozen check) | S15 |
 | Utilization | 54% +- 2 at placement | 55.8% at placement, 57.4% finished | B3 |
-| Outline and pins | 2,053,600 um2, release 1.1's pins | 2,053,592 um2; pins, pin order and outline unchanged (frozen check) | S11 |
-| DRC, LVS, antennas | none | 0 markers, LVS clean, no antenna violation | S11 |
-| Equivalence | equal | sign-off's equiv with the patched synthesis and rtl with the patched RTL; own proof of the final netlist (eqcheck, exit 0) | S11 |
-| Timing views against sign-off | 10 ps and each input's wire delay | 1,536 of 1,536 figures within; fast hold at `s_axis_tvalid` 0.5 ps from sign-off | K1, S11 |
-| Power, workload | -- | 105.5 mW at typical and 165 MHz, of which 45.1 mW SRAMs | S11 |
+| Outline and pins | 2,053,600 um2, release 1.1's pins | 2,053,592 um2; pins, pin order and outline unchanged (frozen check) | S15 |
+| DRC, LVS, antennas | none | 0 markers, LVS clean, no antenna violation | S15 |
+| Equivalence | equal | sign-off's equiv with the patched synthesis and rtl with the patched RTL; own proof of the final netlist (eqcheck, exit 0) | S15 |
+| Timing views against sign-off | 10 ps and each input's wire delay | 1,536 of 1,536 figures within; fast hold at `s_axis_tvalid` 0.5 ps from sign-off | K1, S15 |
+| Power, workload | -- | 105.5 mW at typical and 165 MHz, of which 45.1 mW SRAMs | S15 |
 
 ## Status
 
-Release 1.3 is commit 149ddac. Run S11, a clean `make signoff` of a fresh
-checkout (137 minutes, 20 GB in the build folder), rebuilt all five levels
-and gave **SIGNOFF PASS** at each: `gbr` 32 checks, `gbr_dose_max` 33,
-`gbr_165` 33, `gbr_165_spare` 31 and `gbr_165_metal` 33. Every own check
-passed at every level, the view timing check of all 1,536 figures, the
-spare check of the base and the change, and the final equivalence proof
-(eqcheck, exit 0) included. S11 ran at 4e9f27b, whose only difference from
-149ddac is in the base's two release-only fault entries, which a run other
-than a release run does not use; it was not repeated at 149ddac for want
-of time. Run S14, `signoff run signoff/NAME.toml --release` of each level
-on S11's build at 149ddac, gave **SIGNOFF PASS** at all five levels (32,
-33, 33, 32 and 33 checks) with every planted fault caught: 7 of 7 at
-`gbr`, 3 of 3 at `gbr_dose_max`, 2 of 2 at `gbr_165`, 2 of 2 at the base
-(spare moved, spare input untied) and 5 of 5 at the change. Two earlier
-release runs (S12 and S13) had found the base's two faults misconfigured,
-which commits 9ac9bb6 and 149ddac mend in signoff/gbr_165_spare.toml. The records are
-runs/s11_release_1_3.rst, runs/k1_view_timing_spread.rst,
-runs/c1_metal_eco.rst and runs/b1_spare_base.rst.
-
-The layouts of the grade and of both levels of release 1.3 rebuilt equal to
-their runs by checksum, and so did every view of release 1.3 but the four
-timing models, which are those of run K1 and equal the committed copies.
-Release 1.0's detailed route came out as the second of its two routes
-(run D2), so the rebuilt GDS and SPEF of releases 1.0 and 1.1 differ from
+Release 1.4 is commit 9da2d89. Run S15, a clean `make signoff` of a fresh
+checkout of that commit (140 minutes, 21 GB in the build folder), rebuilt
+all five levels and gave **SIGNOFF PASS** at each: `gbr` 32 checks,
+`gbr_dose_max` 33, `gbr_165` 33, `gbr_165_spare` 31 and `gbr_165_metal`
+33. Every own check passed at every level, the view timing check of all
+1,536 figures, the spare check of the base and the change, and the final
+equivalence proof (eqcheck, exit 0) included. The bench passed every run
+on the RTL and, in the gatesim check, on each level's synthesized and
+final netlist; the record check found every figure of every level within
+2% of release 1.3's, so the new checks moved neither the power windows,
+the throughput nor the skid. Run S16, `signoff run signoff/NAME.toml
+--release` of each level on S15's build at 9da2d89, each with its own
+output folder, gave **SIGNOFF PASS** at all five levels (32, 33, 33, 32 and
+33 checks) with every planted fault caught: 7 of 7 at `gbr`, 3 of 3 at
+`gbr_dose_max`, 2 of 2 at `gbr_165`, 2 of 2 at the base and 5 of 5 at the
+change.
+Every view of releases 1.2 and 1.3 rebuilt equal to its manifest. Release
+1.0's detailed route came out as the second of its two routes (run D2), as
+in run S11, so the rebuilt GDS and SPEF of releases 1.0 and 1.1 differ from
 their manifests while their netlists, LEFs and models equal the released
 ones and both passed the same sign-off; the chip keeps the manifests' GDS
-and SPEF for them (doc/integration.rst, section 13).
+and SPEF for them (doc/integration.rst, section 13). The record is
+runs/s15_release_1_4.rst.
+
+What release 1.4's bench checks beyond release 1.3's, each as a phase or
+case of an existing run, so that no level's run list changed (spec 9.1):
+rows taken at one beat a cycle while the band buffer has room, rows beyond
+`SRC_ROWS` and leftover rows discarded, strips that read no row, lines 32
+rows apart and a single line on row 127 (`lines`); the 14-cycle latency
+from a row to the first beat that waits for it, sticky and saturation
+corners of the output rounding and a top edge that ends on a sixteenth of
+a row (`edges`); a warm core reset in each of 20 cycles with the pipeline
+full, a reset with `cfg_req` held, and long strips of 129 and 4,097 lines
+ended by a reset (`reset_core`); `STATUS` while a stop holds the last beat
+(`stop`); a strip refused by `SPAN` (`refuse`); a write to an unlisted
+address while `BUSY` (`regs`); and in every run, the first `cfg_ack` after
+a release of `cfg_rst_n` no earlier than `cfg_clk` edge 9 (interface
+section 7). All runs of a level take 1.1 to 1.5 s of simulation (run S15),
+against the sign-off command's 40 s.
+
+Surviving mutants. The sign-off command's default draw catches every
+mutant at every level. Other draws of its mutants check (`--seed N`) left
+survivors, which the bench's new checks answer. The figures below count
+survivors at the four levels with a bench, by the command's count (which
+knows only its own proof of equivalence).
+
+| Draws | Commit, run | A `gbr` | B `gbr_dose_max` | B* `gbr_165` | C `gbr_165_metal` | Distinct |
+|---|---|---|---|---|---|---|
+| Seeds 2 to 8, before (working draws) | 40c6a95, W1 | 33 | 34 | 35 | 36 | 36 |
+| Seeds 9 to 12, before (held out) | 9156755, W2 | 17 | 15 | 15 | 15 | 17 |
+| Default and seeds 1 to 12, final | 9da2d89, W3 | 29 | 29 | 29 | 30 | 29 |
+| of which seeds 2 to 8 | 9da2d89, W3 | 19 | 19 | 19 | 21 | |
+| of which seeds 9 to 12 | 9da2d89, W3 | 9 | 9 | 9 | 8 | |
+
+Every one of the 52 final draws passed its level. No survivor that a test
+had answered came back, and none was new. Of the 29 distinct final
+survivors, 8 are answered by the project's own proof that the mutant
+changes no output (`make mutant-proofs`: a miter of the draw's design with
+and without the mutant, both resets free in every step after the start),
+proved at variants A, B and C, except survivor 13, which is proved at A
+and (by a second engine run by hand) at C, and stays undecided at B. The
+other 21 stay listed, each with the attempts made in runs W2 and W3: six
+lost resets of flops that clear on the first `clk` edge of a reset and
+before it reach only clock-gate enables and flops held in reset; three
+mutants of the band store's read gate, which load data of invalid entries;
+an extra count-memory write that is overwritten before it is read; flags
+that feed only a lane's clock gate, a weight or read that a height of 0 or
+a held advance makes harmless, and a footprint width of 0 that is refused;
+all of these are undecided by the own proof. Two more are high counter
+bits (`rows_written[15]`, `lines_done[9]`) that only strips of 524,000 and
+104,858 cycles reach, beyond the bench's time and beyond any register that
+the host writes. The records are runs/w1_mutant_draws.rst (W1),
+runs/w2_mutant_answers.rst (W2, with each new check's failing line) and
+runs/s15_release_1_4.rst (W3).
+
+Release 1.3 is commit 149ddac. Its clean run S11 (at 4e9f27b, which
+differs from 149ddac only in two release-only fault entries) and its
+release runs S14 gave **SIGNOFF PASS** at all five levels with every planted
+fault caught, after release runs S12 and S13 had found the base's two
+faults misconfigured (runs/s11_release_1_3.rst).
 
 Closed in release 1.3: spare islands on a grid beside the SRAM stack and
 along each channel, inserted LOCKED ahead of placement and checked by the
@@ -129,26 +187,14 @@ for its access edge and catches a planted fault that moves DONE and
 `CLAMPED` together; the review findings H1 to H5, h1, h2 and k1 to k3
 (doc/design_review.rst).
 
-Since release 1.3 the bench has been gaining checks for release 1.4, which
-changes no RTL, layout or view. Draws of the mutants check at seeds 2 to 8
-left 36 distinct surviving mutants at the four levels with a bench, and
-seed 1, which is not the command's default draw, four more (run W1,
-runs/w1_mutant_draws.rst). Run W2 (runs/w2_mutant_answers.rst) brought each
-of them, and each survivor of the held-out draws of seeds 9 to 12, to one of
-three states: answered by a new phase or case of an existing run, seen
-failing on its mutant and passing at 7.27 ns and 6.06 ns on all three RTL
-variants; answered by the project's own proof that the mutant changes no
-output (`make mutant-proofs`, which starts both copies in reset and leaves
-both resets free in every later step); or listed with the attempts made.
-Of the 31 survivors of seeds 1 to 8 that run W1 left open, 10 are answered by tests, 4 by proof (9, 10, 13 and 14) and 17 stay listed: lost resets, the band store's read gate, reads and weights of the footprint generator and lane flags, each of which the own proof left undecided. The held-out draws left 17 survivors at variant A (62 over the four levels, 17 distinct) before any change for them; 8 are now answered by tests and 4 by proof, and the same draws at commit 3539c43 leave 9 survivors a level by the command's count, of which 5 stay listed (two counters that only strips of 105,000 to 524,000 cycles reach, a lost reset, and two flags the proof did not decide). All runs of a level take 1 to 2 s of simulation. The final draw of seeds 1 to 12 at one commit, the rebase of the
-bench patches, a clean `make signoff` and the release runs of release 1.4
-have not been made. `make metal-source` and `make dose-max-source` now also
-rebuild their copies when a patch is taken away.
-
-Open and known weaknesses: the clean run was made at 4e9f27b, two commits
-before the release commit, and not repeated, as said above; the base's
-release faults were first configured so that they could not run, which
-only the release runs found (runs S12 and S13); a Metal1 notch of the kind found in run G1
+Open and known weaknesses: the 21 listed surviving mutants above, and
+survivor 13 at variant B, where the own proof is undecided; the own
+proofs of variant B were run by hand on the final draw (run W3) and are
+not in the list that `make mutant-proofs` repeats; the bench's sink
+numbers doses six to a beat in its messages, where a beat holds five, so
+dose numbers in its failure lines are too high by a sixth; the base's
+release faults of release 1.3 were first configured so that they could not
+run, which only the release runs found (runs S12 and S13); a Metal1 notch of the kind found in run G1
 is caught by sign-off but not cured by the flow, since the kit's own Metal1
 rules do not flag it (run N1); the change routes each touched net again
 below Metal5 instead of adding a branch to its held wiring (spec 13.5);
@@ -156,15 +202,10 @@ spare pins under held Metal2 wires of the base are not reachable, so later
 changes must choose their spares as the map does; net names of the
 synthesis do not keep their function from one layout to the next, so a
 later change must find its taps again on its base; releases 1.0 and 1.1
-rebuild to one of two detailed routes (run D2), and S11 gave the other one;
+rebuild to one of two detailed routes (run D2), and S11 and S15 gave the other one;
 the collision run's prediction rests on the register port's cycle counts
 (two synchronizer stages, the port's states) and holds only at a `clk`
-period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; mutant
-draws other than sign-off's default leave surviving mutants that no test
-shows and no own proof has decided (band store read gate, flops without a
-reset, footprint generator reads and weights, lane flags), listed with the
-attempts made in run W2, and two counters that only strips longer than the
-bench's time allows reach; the
+period below a third of `cfg_clk`'s, so it runs at 6.06 ns only; the
 change's timing models are written with a timer setting that the models of
 releases 1.0 to 1.2 do not use; the earlier weaknesses of release 1.2 stand
 (IR from ideal pins or an assumed bump plan, no test access to the SRAMs,
@@ -183,6 +224,7 @@ which now gives only the latency from a row to the first beat that waits for it)
 | 1.2 (f2e245a) | `gbr_165` | release 1.1's, new layout | 6.06 ns | `make grade-eco grade-views` | views/gbr_165/ |
 | 1.3 (149ddac) | `gbr_165_spare` | release 1.2's, new layout with spare cells | 6.06 ns | `make spare-eco` | -- |
 | 1.3 (149ddac) | `gbr_165_metal` | + `CLAMPED`, ID 0x03, metal-only change | 6.06 ns | `make metal-synth metal-eco metal-views` | views/gbr_165_metal/ |
+| 1.4 (9da2d89) | all five | release 1.3's design and views, stronger bench | as above | `make signoff` | as release 1.3 |
 
 Every release builds from this checkout. `make signoff` rebuilds all five
 levels from a clean build and signs each off. Releases 1.0 and 1.1 rebuild
@@ -236,6 +278,7 @@ placement. `.ci/run` installs what it needs and calls it.
 | `make metal-views`, `metal-handoff`, `metal-release-views`, `metal-view-timing` | release 1.3's views in build/gbr_165_metal/views and views/gbr_165_metal/ |
 | `make metal-own-checks`, `metal-spare-check`, `metal-picture` | the own checks and the spare check on the change's layout, and its picture |
 | `make own-checks` | the project's own checks |
+| `make mutant-proofs` | the own proof of each surviving mutant listed in tests/mutant_proofs.txt, on the draw that left it |
 | `make picture` | PNGs of the placed and the routed layout |
 | `make equivalence`, `make final-equivalence` | placed or final netlist against the RTL |
 | `make early` | early sign-off on the placed DEF |
