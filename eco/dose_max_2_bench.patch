@@ -6,9 +6,9 @@
  module gbr_dose_sink #(
 -  parameter string BEAT_FILE  = "tests/cases/beats.hex",
 +  parameter string BEAT_FILE  = "build/dose_max/source/tests/cases/beats.hex",
-   parameter int    BEAT_LIMIT = 32768
+   parameter int    BEAT_LIMIT = 32768,
+   parameter int    LANES      = 5
  ) (
-   input  logic        clk,
 --- a/tb/gbr_stream_source.sv
 +++ b/tb/gbr_stream_source.sv
 @@ -5,7 +5,7 @@

@@ -6,7 +6,8 @@
 
 module gbr_dose_sink #(
   parameter string BEAT_FILE  = "tests/cases/beats.hex",
-  parameter int    BEAT_LIMIT = 32768
+  parameter int    BEAT_LIMIT = 32768,
+  parameter int    LANES      = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -108,7 +109,7 @@ module gbr_dose_sink #(
         entry = pending.pop_front();
         if (data !== beats[entry.index][47:0])
           fail($sformatf("strip %s beat %0d (doses %0d to %0d) at %0t: expected %012h, seen %012h",
-                         entry.tag, entry.number, 6 * entry.number, 6 * entry.number + 5,
+                         entry.tag, entry.number, LANES * entry.number, LANES * entry.number + LANES - 1,
                          $realtime, beats[entry.index][47:0], data));
         if (record && entry.number < 8192) begin
           beat_cycle[entry.number] = cycle;

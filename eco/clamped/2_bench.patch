@@ -6,10 +6,10 @@
  module gbr_dose_sink #(
 -  parameter string BEAT_FILE  = "build/dose_max/source/tests/cases/beats.hex",
 +  parameter string BEAT_FILE  = "build/gbr_165_metal/source/tests/cases/beats.hex",
-   parameter int    BEAT_LIMIT = 32768
+   parameter int    BEAT_LIMIT = 32768,
+   parameter int    LANES      = 5
  ) (
-   input  logic        clk,
-@@ -21,7 +21,7 @@ module gbr_dose_sink #(
+@@ -22,7 +22,7 @@ module gbr_dose_sink #(
      bit [31:0] tag;
    } entry_t;
  
@@ -18,7 +18,7 @@
    entry_t      pending [$];
    longint      cycle        = 0;
    int          errors       = 0;
-@@ -35,6 +35,9 @@ module gbr_dose_sink #(
+@@ -36,6 +36,9 @@ module gbr_dose_sink #(
    longint      beat_cycle [8192];
    realtime     beat_time  [8192];
  
@@ -28,9 +28,9 @@
    // Stop pattern
    int          stop_pct     = 0;
    int          stop_max     = 1;
-@@ -110,6 +113,8 @@ module gbr_dose_sink #(
+@@ -111,6 +114,8 @@ module gbr_dose_sink #(
            fail($sformatf("strip %s beat %0d (doses %0d to %0d) at %0t: expected %012h, seen %012h",
-                          entry.tag, entry.number, 6 * entry.number, 6 * entry.number + 5,
+                          entry.tag, entry.number, LANES * entry.number, LANES * entry.number + LANES - 1,
                           $realtime, beats[entry.index][47:0], data));
 +        if (beats[entry.index][56])
 +          clamp_times.push_back($realtime);
