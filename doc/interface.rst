@@ -19,11 +19,14 @@ the design specification, section 3.
 Every input goes straight to a flip-flop, and every output comes straight from
 one.
 
-This specification describes release 1.3. Release 1.0 lacks the dose
-ceiling: its ``ID`` reads version 0x01, address 0x0E reads 0 and ignores
-writes, and its doses are limited only by the saturation at 255. Releases
-1.1 and 1.2 lack the ``CLAMPED`` flag: their ``ID`` reads version 0x02 and
-``STATUS`` bit 10 reads 0. Every other rule is the same in all releases.
+This specification describes release 1.5, which adds the memory test of
+section 5.4. Releases 1.3 and 1.4 lack it: their ``ID`` reads version 0x03,
+addresses 0x10 to 0x12 read 0 and ignore writes, and ``s_axis_tready`` has
+no test term. Release 1.0 also lacks the dose ceiling: its ``ID`` reads
+version 0x01, address 0x0E reads 0 and ignores writes, and its doses are
+limited only by the saturation at 255. Releases 1.1 and 1.2 also lack the
+``CLAMPED`` flag: their ``ID`` reads version 0x02 and ``STATUS`` bit 10
+reads 0. Every other rule is the same in all releases.
 
 2 Ports
 =======
@@ -112,6 +115,12 @@ into the buffer and waits there. ``s_axis_tready`` is low from the cycle
 after the buffer fills until the waiting beat is consumed. At most two beats
 of a new strip are therefore accepted before its start.
 
+While the memory test runs (section 5.4), ``s_axis_tready`` is also low,
+from the cycle after ``MBIST_STATUS.RUNNING`` rises until the cycle after it
+falls. Beats already in the buffer are treated as with no strip running: a
+``tuser`` beat waits for the next accepted start, and any other beat is
+discarded. No beat reaches the band buffer during the test.
+
 4 Dose stream
 =============
 
@@ -167,25 +176,28 @@ exactly once in the ``clk`` domain, except as section 7 states for resets.
 The registers are 32 bits wide at word addresses. Unlisted addresses read 0
 and ignore writes. Writes to read-only registers are ignored.
 
-=======  ============  ====  ============================================================
-Address  Name          Type  Contents
-=======  ============  ====  ============================================================
-0x00     ``ID``        RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x03
-0x01     ``CTRL``      WO    bit 0 ``START``, bit 1 ``CLEAR``; reads 0
-0x02     ``STATUS``    RO    see section 5.3
-0x03     ``PROGRESS``  RO    bits 15:0 output lines finished, bits 31:16 source rows written
-0x04     ``X0``        RW    x of the footprint's left edge at pixel 0 of line 0
-0x05     ``Y0``        RW    y of the footprint's top edge at pixel 0 of line 0
-0x06     ``DXDI``      RW    x step from one output pixel to the next
-0x07     ``DXDJ``      RW    x step from one output line to the next
-0x08     ``DYDI``      RW    y step from one output pixel to the next
-0x09     ``DYDJ``      RW    y step from one output line to the next
-0x0A     ``FOOT``      RW    bits 9:0 footprint width FW, bits 24:16 height FH, in 1/16 pixel
-0x0B     ``LINES``     RW    bits 15:0 output lines in the strip
-0x0C     ``SRC_ROWS``  RW    bits 14:0 source rows in the strip
-0x0D     ``GAIN``      RW    bits 15:0 dose gain
-0x0E     ``DOSE_MAX``  RW    bits 7:0 dose ceiling
-=======  ============  ====  ============================================================
+=======  ================  ====  ============================================================
+Address  Name              Type  Contents
+=======  ================  ====  ============================================================
+0x00     ``ID``            RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x04
+0x01     ``CTRL``          WO    bit 0 ``START``, bit 1 ``CLEAR``; reads 0
+0x02     ``STATUS``        RO    see section 5.3
+0x03     ``PROGRESS``      RO    bits 15:0 output lines finished, bits 31:16 source rows written
+0x04     ``X0``            RW    x of the footprint's left edge at pixel 0 of line 0
+0x05     ``Y0``            RW    y of the footprint's top edge at pixel 0 of line 0
+0x06     ``DXDI``          RW    x step from one output pixel to the next
+0x07     ``DXDJ``          RW    x step from one output line to the next
+0x08     ``DYDI``          RW    y step from one output pixel to the next
+0x09     ``DYDJ``          RW    y step from one output line to the next
+0x0A     ``FOOT``          RW    bits 9:0 footprint width FW, bits 24:16 height FH, in 1/16 pixel
+0x0B     ``LINES``         RW    bits 15:0 output lines in the strip
+0x0C     ``SRC_ROWS``      RW    bits 14:0 source rows in the strip
+0x0D     ``GAIN``          RW    bits 15:0 dose gain
+0x0E     ``DOSE_MAX``      RW    bits 7:0 dose ceiling
+0x10     ``MBIST_CTRL``    WO    bit 0 ``START``; reads 0
+0x11     ``MBIST_STATUS``  RO    see section 5.4
+0x12     ``MBIST_FAIL``    RO    first failure of the memory test, see section 5.4
+=======  ================  ====  ============================================================
 
 ``X0`` to ``DYDJ`` are signed two's complement numbers with 16 fraction bits,
 in source pixels (x) and source rows (y). The unused bits of ``FOOT``,
@@ -241,7 +253,7 @@ write with both bits set clears first and then starts.
 ====  ===========  ==================================================================================
 Code  Name         Refused when
 ====  ===========  ==================================================================================
-1     ``BUSY``     a strip is running
+1     ``BUSY``     a strip or the memory test is running
 2     ``SIZE``     FW is 0 or above 512, or FH is 0 or above 256
 3     ``COUNT``    ``LINES`` or ``SRC_ROWS`` is 0
 4     ``XSTEP``    ``DXDI`` is negative or above 32.0 (0x0020_0000)
@@ -257,6 +269,73 @@ section 3.5). The products and sums of codes 6 and 7 are exact, without
 wrapping. The checks take up to 24 ``clk`` cycles, and the write of
 ``CTRL.START`` is acknowledged only after them, so ``STATUS`` read after the
 acknowledge already shows the outcome.
+
+5.4 Memory test
+---------------
+
+The memory test (MBIST) checks the six SRAMs of the band buffer through
+each macro's own test port, at the speed of ``clk``. It runs March C- over
+all 256 words of every macro, once for each of seven data backgrounds, with
+all six macros in step and one operation a cycle. The design specification,
+section 14, gives the algorithm and the failure record's fields in full.
+The test takes exactly 17,926 ``clk`` cycles from the cycle after its start
+is accepted, which is 108.6 us at 165 MHz.
+
+The host starts the test by writing 1 to ``MBIST_CTRL.START``. The start is
+accepted only while no strip runs (``STATUS.BUSY`` low), no group of the band
+writer is still being written, and no test runs. An accepted start clears
+``DONE``, ``FAIL``, ``REFUSED``, the six macro bits and ``MBIST_FAIL``, and
+sets ``RUNNING`` in the next ``clk`` cycle. A refused start sets
+``REFUSED`` and changes nothing else, so a test that runs goes on. The
+write of ``MBIST_CTRL`` is acknowledged as any other write, and
+``MBIST_STATUS`` read after the acknowledge already shows the outcome.
+Writing 0 to ``START`` has no effect.
+
+The bits of ``MBIST_STATUS`` are listed below. Macros are numbered 0 to 3
+for the data banks 0 to 3, 4 for the even count memory and 5 for the odd
+count memory.
+
+=====  ==============  =======================================================================
+Bits   Name            Meaning
+=====  ==============  =======================================================================
+0      ``RUNNING``     The test runs: high for exactly 17,926 ``clk`` cycles after an accepted start
+1      ``DONE``        Sticky: the test has finished
+2      ``FAIL``        A failure has been found: the OR of bits 13:8
+3      ``REFUSED``     Sticky: the last start was refused
+13:8   ``MACRO_FAIL``  Sticky: bit 8 + m is set once a read of macro m returned a wrong value
+=====  ==============  =======================================================================
+
+A macro bit is set during the test, in the cycle after the read's data is
+compared, so ``FAIL`` and the macro bits can be read while ``RUNNING`` is
+high. The test passes when ``DONE`` is high and ``FAIL`` is low. The other
+bits read 0.
+
+``MBIST_FAIL`` holds the first failure found since the last accepted start.
+Where two or more macros fail in the same read, the lowest macro number is
+recorded. The fields are listed below.
+
+=====  ==============  ==========================================================
+Bits   Name            Meaning
+=====  ==============  ==========================================================
+7:0    ``ADDRESS``     Word address of the failing read
+10:8   ``ELEMENT``     March element of the read, 0 to 5 (design specification, 14.2)
+14:12  ``BACKGROUND``  Data background of the read, 0 to 6
+18:16  ``MACRO``       Macro number, 0 to 5
+31     ``VALID``       A failure has been recorded
+=====  ==============  ==========================================================
+
+Every other bit reads 0, and the register reads 0 while ``VALID`` is low.
+
+Results hold until the next accepted start or ``rst_n``. ``CTRL.CLEAR``
+does not clear them. During the test, ``CTRL.START`` is refused with code 1,
+configuration registers can be read and written as while no strip runs, and
+``CTRL.CLEAR`` is performed. ``s_axis_tready`` is low (section 3.3),
+``m_dose_valid`` stays low, and ``m_dose_stop`` has no effect on the test.
+
+After the test the contents of every SRAM are undefined. A strip never
+reads a source row that it has not written, so the next strip runs normally.
+The test reaches each macro through its test port, so the functional
+address, data and write pins of the macros are not exercised by it.
 
 6 Outcomes where requests meet
 ==============================
@@ -274,6 +353,12 @@ Configuration write while ``BUSY``              Not performed. ``WRITE_REFUSED``
 Start while a strip runs                        Refused with code 1. The host starts the next strip after ``DONE``.
 Stop during a writer hold                       Both stall the read pipeline. The order in which they end is free, and each beat is sent once.
 ``tuser`` beat while a strip runs               Held at the input until the strip finishes and the next start is accepted.
+``MBIST_CTRL.START`` while a strip runs         Refused: ``MBIST_STATUS.REFUSED`` is set, nothing else changes. The same holds in the two cycles after a strip ends while the band writer's last group is still being written.
+``MBIST_CTRL.START`` while the test runs        Refused: ``MBIST_STATUS.REFUSED`` is set, and the test goes on with its results.
+``CTRL.START`` while the test runs              Refused with code 1. ``STATUS.BUSY`` stays low.
+Configuration write while the test runs         Performed, as while no strip runs.
+``CTRL.CLEAR`` while the test runs              Performed on ``STATUS``. ``MBIST_STATUS`` and ``MBIST_FAIL`` are not changed.
+Beats waiting when the test starts              Kept or discarded as with no strip running (section 3.3). The next accepted strip takes its ``tuser`` beat as usual.
 Write and read of one register port access      Impossible: the handshake carries one access at a time.
 ==============================================  ==========================================================================================
 
@@ -289,8 +374,8 @@ states what each reset does alone.
 ===============  ===================================================================================================================
 Reset            Effect
 ===============  ===================================================================================================================
-``rst_n``        Every ``clk`` register with a reset returns to it. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
-``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake.
+``rst_n``        Every ``clk`` register with a reset returns to it. A running memory test ends, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, and the SRAMs' contents are undefined. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
+``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running, a running memory test included, and its results can be read once the port is running again. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake.
 ===============  ===================================================================================================================
 
 After either reset the first access may start in the first ``cfg_clk`` cycle
@@ -307,7 +392,8 @@ before the edge that raises ``cfg_ack``.
 ============
 
 In functional use ``test_mode`` and ``scan_en`` are held low and ``scan_in``
-is ignored. ``scan_out`` is low in the RTL and carries the chains after
+is ignored. While ``test_mode`` is high, the SRAMs' test ports are held
+deselected and disabled, so that scan capture never uses them. ``scan_out`` is low in the RTL and carries the chains after
 stitching. In scan shift both are held high, every root clock gate is forced
 on, the reset synchronizers are bypassed, and the SRAMs are disabled. There
 are eight chains on ``clk`` and one on ``cfg_clk``.

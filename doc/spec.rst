@@ -1229,3 +1229,290 @@ DONE and flag late               DONE and CLAMPED set two clk cycles late       
 New cell for a spare             ``spare_20_nand2_0`` replaced by a new cell     frozen                      no
 Wire moved on Metal5             one Metal5 segment two tracks up                frozen (Metal5)             no
 ===============================  ==============================================  ==========================  =======
+
+14 Memory test
+==============
+
+14.1 Scope
+----------
+
+The six SRAMs take 514,000 um2, a quarter of the die, and until release 1.4
+nothing tested them: their test ports were tied off and scan disables them.
+Release 1.5 adds a memory built-in self-test (MBIST) that tests all six
+macros at speed through the test port that each kit macro has, started and
+read through the register port (interface specification, section 5.4). It
+is level ``gbr_165_mbist``: release 1.3's function with the ``CLAMPED``
+flag, the MBIST and ``ID`` version 0x04, at 6.06 ns, laid out afresh with
+spare islands in the frozen outline and with release 1.3's pins, so that
+the chip takes it as a drop-in at the footprint.
+
+The table below gives the level's sources and build.
+
+==================  ===============================================================================
+Item                Decision
+==================  ===============================================================================
+Function            rtl/ with both dose ceiling patches, the flag's design patch and
+                    eco/mbist/1_design.patch, applied to a copy in build/gbr_165_mbist/source
+Bench               release 1.3's patched bench with eco/mbist/2_bench.patch, and the level's own
+                    macro models (section 14.7)
+Build               a fresh synthesis of the copy at 6.06 ns and the spare base's flow (floorplan,
+                    grid, spare islands, tree, route, ECO) in build/gbr_165_mbist, with settings
+                    that include the spare base's
+``[frozen]``        release 1.1's final DEF: pins, pin order and outline
+Released levels     no file that they read changes, except the Makefile, whose new targets stand
+                    beside the old ones
+==================  ===============================================================================
+
+14.2 Algorithm
+--------------
+
+The test runs March C- over all 256 words of every macro, once for each of
+seven data backgrounds. Background 0 is all zeros, and background k + 1
+(k = 0 to 5) has bit i equal to bit k of i, so that any two bits of a word
+differ in at least one background. The 48-bit count memories take bits 47:0
+of each background. In the table below ``0`` is a word of the background
+and ``1`` its complement.
+
+=======  =========  ==============  ==========
+Element  Order      Operations      Cycles
+=======  =========  ==============  ==========
+0        up         w0              256
+1        up         r0, w1          512
+2        up         r1, w0          512
+3        down       r0, w1          512
+4        down       r1, w0          512
+5        up         r0              256
+=======  =========  ==============  ==========
+
+An element's operations are applied to one address before the next. Every
+background runs elements 0 to 5 in order, and the backgrounds run from 0 to
+6. One operation is made each cycle, on all six macros at once, so the
+operations take 10 x 256 x 7 = 17,920 cycles. ``MBIST_STATUS.RUNNING`` is
+high for 17,926 cycles: three before the first operation, for the test-port
+select rule of section 14.4 and the command's way to the macros, and three
+after the last, for its read, compare and record. A read is compared in
+full, so a wrong bit anywhere in the word fails it.
+
+14.3 Structure
+--------------
+
+The MBIST consists of a sequencer, ``gbr_mbist``, and one collar,
+``gbr_mbist_collar``, in each of the three pin channels, serving the two
+macros that face it: collar A banks 0 and 1, collar B banks 2 and 3, and
+collar C the two count memories. The sequencer keeps the address, element,
+background and operation counters and the first-failure record, and sends a
+narrow command to the collars each cycle. The command's fields are listed
+below.
+
+==============  =====  =====================================================
+Field           Bits   Meaning
+==============  =====  =====================================================
+``enable``      1      an operation is made in this command's cycle
+``write``       1      the operation is a write, else a read
+``invert``      1      the data is the complement of the background
+``background``  3      background 0 to 6
+``address``     8      word address
+``select_on``   1      set the test-port select
+``select_off``  1      clear the test-port select
+``clear``       1      clear the collars' failure bits (accepted start)
+==============  =====  =====================================================
+
+A collar registers the command and decodes from it, through a few gates,
+the test-port pins of both its macros: ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN`` and ``A_BIST_ADDR`` from the fields, and ``A_BIST_DIN`` as
+the background's pattern XOR ``invert``. ``A_BIST_BM`` is all ones. One
+decoded data bus drives both macros of a channel. The collar keeps the
+read's background and ``invert`` for two more cycles, and compares the read
+registers' data with the expected word then. It keeps a sticky failure bit
+for each of its macros and no register per data bit. The stages are listed
+below, counted in ``clk`` edges from the edge at which the sequencer loads
+an operation's command.
+
+=====  =======================================================================
+Edge   Step
+=====  =======================================================================
+0      sequencer loads the command
+1      collar loads the command; the test-port pins follow through gates
+2      macro performs the operation; a read's data appears on ``A_DOUT``
+3      the read registers at the pins load ``A_DOUT``
+4      collar loads the compare result and sets its macro's failure bit
+5      sequencer records the first failure
+=====  =======================================================================
+
+The read data is taken from the existing read registers of the band store,
+whose clock gate also opens at edge 3 of every MBIST read, so the functional
+``A_DOUT`` nets (5.2 ns after the clock at the slow corner) get no new load.
+The sequencer drives that enable from a flop of its own. Bits 47:44 of the
+count memories have no read register, since the function writes them 0 and
+never reads them, so collar C loads them into eight flops of its own at
+edge 3, and every bit of every macro is tested.
+
+The first-failure record holds the macro, address, element and background
+of the earliest failing read. The sequencer carries the address, element
+and background of each operation along the five stages, so that the record
+at edge 5 names the read compared at edge 4. Where macros fail in the same
+read, the lowest macro number is recorded.
+
+The register file decodes ``MBIST_CTRL``, applies the start rule of the
+interface specification (section 5.4) and sends the sequencer a one-cycle
+start. A strip's start is refused with code 1 while the test runs, and the
+stream input's ready falls through a term of its own. The write-in-progress
+term of the start rule is the band writer's ``write_load`` or ``hold``.
+
+14.4 Test-port select
+---------------------
+
+``A_BIST_EN`` selects the test port. The kit's SRAM datasheet (operation
+tables) allows no read, write or write-through in the cycle before and the
+cycle after a change of ``A_BIST_EN``, and the kit's Liberty gives the pin
+no timing check. It is therefore a quasi-static select: if ``A_BIST_EN``
+changes after rising edge n of ``clk``, neither ``A_MEN`` nor ``A_BIST_MEN``
+is high at edges n, n + 1 and n + 2. It is listed as a macro pin without a
+check, with this reason, and the level's macro models assert the rule at
+every macro in every run.
+
+A test's start and end keep the rule by their order. The select is set by
+the command of the cycle after the start, so it rises after the first edge
+of ``RUNNING``, and the first operation is made three edges later. After the
+last operation the select is cleared one edge later, and ``RUNNING`` falls
+two edges after that. No strip can start before an access that follows, so
+``A_MEN`` is low around both changes.
+
+A core reset keeps the rule too. ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_REN`` come from the collars' command flops, which ``rst_n`` clears
+at once. The select flop of each collar has no reset: it holds itself and
+is cleared by a flop that samples the synchronized core reset, so
+``A_BIST_EN`` falls at the second rising edge of ``clk`` after ``rst_n``
+falls, inside the reset's 120 ns (about 19 edges at 6.06 ns). The
+functional enables are low in reset as well. The two flops of each collar
+run on the free ``clk`` so that they see every edge of a reset.
+
+While ``test_mode`` is high, each SRAM wrapper holds ``A_BIST_EN`` and
+``A_BIST_MEN`` low, so scan capture never uses the test port. In scan shift
+the macros stay disabled as before.
+
+14.5 Clocks
+-----------
+
+``A_BIST_CLK`` is on the same net as ``A_CLK`` in each wrapper, with no gate
+between them. The kit's Liberty times ``A_DOUT`` only from ``A_CLK``, so a
+test read is then timed by that arc, and the macro's internal clock select
+cannot glitch when ``A_BIST_EN`` changes. The tree's early SRAM branch ends
+at twelve clock pins.
+
+The sequencer and the collars, apart from the collars' two select flops,
+sit behind a root clock gate of their own, enabled by the start pulse and
+``RUNNING``, so the idle power is that of release 1.3 but for six flops on
+the free clock.
+
+14.6 Size and utilization
+-------------------------
+
+The MBIST's size was derived before the RTL from the structure of section
+14.3, with the kit's areas of a scan flop (68.9 um2), a two-input XOR
+(14.5 um2) and a four-input NOR or NAND (10.9 um2), and about 12 um2 for a
+decoded data bit. The estimate is given below.
+
+=================  =====  ============  ===================================================
+Unit               Flops  Area (um2)    Derivation
+=================  =====  ============  ===================================================
+Sequencer          140    11,200        counters 18, command 17, record pipeline 70,
+                                        record 18, status 4, delays 13; 1,500 of logic
+Collar A           33     6,200         command and select 19, compare stages 10, result
+                                        and failure bits 4; 128 XOR, 45 NOR or NAND,
+                                        128 data bits decoded
+Collar B           33     6,200         as collar A
+Collar C           41     5,800         as collar A with the 8 flops of bits 47:44;
+                                        96 XOR, 35 NOR or NAND, 96 data bits decoded
+Total              247    29,400        about 1,270 cells
+=================  =====  ============  ===================================================
+
+That is 1.5% of the frozen core (1,992,393 um2). The spare base placed at
+55.8%, so the level is expected at about 57.3%, above the 52 to 56% window that the floorplan check
+holds the released levels to. The requirements' 54% is the start of the
+outline that RTL freeze fixed, and this level keeps that outline and its
+pins, so its utilization follows from the cells that it adds. The level's
+floorplan check therefore judges its placement against the figure derived
+from its trial synthesis, within 1 point and at most 58%, with the spare
+islands kept. The released levels keep their window. The level must route
+without overflow and meet every limit.
+
+14.7 Verification
+-----------------
+
+The bench cannot reach inside the design, so faults are made in the
+memories' simulation models. The level names its own model of each macro
+(``[[macro]]`` model): a wrapper of the kit's behavioural core, read from
+the kit and not copied, which adds the faults named by the plusarg
+``+mbist_faults``, at most one per macro. The value is a list of faults
+separated by commas, each ``MACRO:KIND:ADDRESS:X[:Y]``, with the macro named
+``bank0`` to ``bank3``, ``count_even`` or ``count_odd``. A model finds its
+macro by that name in its instance path, which survives synthesis. The
+kinds are listed below, with where March C- finds each first.
+
+=========  =====================================  ==============================================  =========================================
+Kind       Fields                                 Behaviour of the faulty macro                   First failure
+=========  =====================================  ==============================================  =========================================
+``sa0``    ADDRESS, X = bit                       the bit reads 0 whatever is written             element 2, background 0, at ADDRESS
+``sa1``    ADDRESS, X = bit                       the bit reads 1 whatever is written             element 1, background 0, at ADDRESS
+``tf``     ADDRESS, X = bit                       the bit cannot rise: a write of 1 over 0        element 2, background 0, at ADDRESS
+                                                  leaves 0
+``af``     ADDRESS, X = second address            every access to X reaches the word at ADDRESS   element 1, background 0, at the higher
+                                                  instead                                         of the two addresses
+``cf``     ADDRESS, X = aggressor, Y = victim     a write to the word stores the aggressor's      element 1, at ADDRESS, in background
+                                                  new value in the victim bit                     k + 1 for the lowest bit k in which X and
+                                                                                                  Y differ
+=========  =====================================  ==============================================  =========================================
+
+Without the plusarg the models behave as the kit's. Background 0 and its
+complement write the aggressor and the victim alike, so a coupling fault
+escapes a test with that background alone, and only the other backgrounds
+find it. The reference model (``mbist_result`` in
+model/gbr_model.py) runs the algorithm over the faulty memories and predicts
+each macro's failure bit and the first failure's record. Its tests check
+each class against the table above, the lowest-macro rule, a fault in bits
+47:44 and the escape with one background. The bench patch's case generator
+writes the prediction of each fault list that a run names into
+tests/cases/mbist.txt, and the bench compares ``MBIST_STATUS`` and
+``MBIST_FAIL`` with it.
+
+The level keeps every check of release 1.3's twelve runs, in twelve runs,
+with the memory test's checks added to some of them. Each run that names
+faults places them in words that none of its strips uses (count addresses
+128 to 255, whose address bit 7 the function ties low, and bank words of
+slots beyond the run's rows), so that its strips keep their exact doses.
+The runs and their faults are listed in the table below.
+
+======================  ========================================================================
+Run                     Memory test checks
+======================  ========================================================================
+``workload``            none
+``stop``                none
+``warp``                none
+``edges``               none
+``lines``               none
+``refuse``              faults of list A; a test start during a strip refused; a strip start during
+                        the test refused with code 1; a configuration write and ``CTRL.CLEAR``
+                        performed during the test; a second test start refused; the result of list A
+``regs``                reset values of the three registers, ``ID`` 0x04, ``MBIST_CTRL`` reading 0
+``ceiling``             the runs ``ceiling`` and ``clamped`` of release 1.3, one after the other
+``reset_core``          faults of list B; a whole test with the result of list B, then a test reset by
+                        ``rst_n`` after its first failure is recorded, the registers' reset values,
+                        and a strip with an access in the first cycle after the reset
+``reset_cfg``           faults of list C; ``cfg_rst_n`` in mid-test, then the result of list C
+``clash``               none
+``mbist``               a fault-free test, ``FIGURE mbist_cycles``, a start with a ``tuser`` beat
+                        waiting, then a strip with exact doses
+======================  ========================================================================
+
+Every run checks the test-port select rule at all six macros, through
+resets. ``FIGURE mbist_cycles`` is the number of ``clk`` cycles in which
+``s_axis_tready`` is low for the test, which equals the cycles of
+``RUNNING``, 17,926. It is the level's own goal. The fault lists cover every
+kind in a data bank and in a count memory, and a fault in bits 47:44.
+
+The memory test does not cover the macros' functional address, data,
+write and mask pins, since the test port bypasses them, nor the read
+registers' paths to the lanes. Those are exercised by every strip of the
+bench. The chip's own production test must cover them with functional
+patterns, as it did before this release.
