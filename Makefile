@@ -81,6 +81,7 @@ mutant-proofs: $(foreach row,$(PROOF_ROWS),build/proofs/$(firstword $(subst :, ,
 # $(1) draw folder name, $(2) level, $(3) seed
 define draw-rule
 build/draws/$(1)/mutants/mutated.v:
+	mkdir -p build/draws
 	signoff run signoff/$(2).toml --only mutants --seed $(3) --out build/draws/$(1) \
 	  > build/draws/$(1).log 2>&1 || true
 	test -f $$@
@@ -420,12 +421,13 @@ dose-max-source: $(DOSE_MAX_SOURCE)/patches.txt
 # changes, so that a patch or input taken away also rebuilds the copy.
 DOSE_MAX_LIST = $(DOSE_MAX_BUILD)/inputs.txt
 METAL_LIST    = build/gbr_165_metal/inputs.txt
+MBIST_LIST    = build/gbr_165_mbist/inputs.txt
 
 source-lists:
 
-$(DOSE_MAX_LIST) $(METAL_LIST): source-lists
+$(DOSE_MAX_LIST) $(METAL_LIST) $(MBIST_LIST): source-lists
 	@mkdir -p $(@D)
-	@printf '%s\n' $(if $(filter $(METAL_LIST),$@),$(METAL_PATCHES),$(DOSE_MAX_PATCHES)) $(DOSE_MAX_INPUTS) > $@.new
+	@printf '%s\n' $(if $(filter $(MBIST_LIST),$@),$(MBIST_PATCHES),$(if $(filter $(METAL_LIST),$@),$(METAL_PATCHES),$(DOSE_MAX_PATCHES))) $(DOSE_MAX_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(DOSE_MAX_SOURCE)/patches.txt: $(DOSE_MAX_LIST) $(DOSE_MAX_PATCHES) $(DOSE_MAX_INPUTS)
@@ -678,7 +680,7 @@ ir-bumps: $(SRAM_VIEWS)
 	  --limit-pct $(IR_LIMIT_PCT) --timer '$(TIMER)' --work $(POWER_BUILD)/ir_bumps
 
 clean-flow:
-	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD) $(SPARE_BUILD) $(METAL_BUILD)
+	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(MBIST_BUILD)
 
 # ============================================================================
 # 165 MHz grade, release 1.2
@@ -987,3 +989,58 @@ $(METAL_BUILD)/gbr_165_metal.png: $(METAL_RESULTS)/6_final.def flow/picture_chan
 	$(PYTHON) flow/picture_change.py --def $< --lef $(LAYOUT_LEFS) --used $(METAL_RESULTS)/spares_used.txt \
 	  --nets $(METAL_RESULTS)/metal_nets.txt --image $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep '^picture_change:' $@.log
+
+# ============================================================================
+# Memory test, release 1.5
+# ============================================================================
+
+# Release 1.3's sources with the memory test's patches from eco/mbist/ on
+# top, in a copy whose test cases are generated again from its model
+MBIST_BUILD   = build/gbr_165_mbist
+MBIST_SOURCE  = $(MBIST_BUILD)/source
+MBIST_PATCHES = $(METAL_PATCHES) $(sort $(wildcard eco/mbist/*.patch))
+MBIST_RTL     = $(addprefix $(MBIST_SOURCE)/,$(RTL_FILES) rtl/gbr_mbist_collar.sv rtl/gbr_mbist.sv)
+
+.PHONY: mbist-source mbist-bench
+
+mbist-source: $(MBIST_SOURCE)/patches.txt
+
+$(MBIST_SOURCE)/patches.txt: $(MBIST_LIST) $(MBIST_PATCHES) $(DOSE_MAX_INPUTS)
+	rm -rf $(MBIST_SOURCE) && mkdir -p $(MBIST_SOURCE)
+	cp -r rtl tb model tests $(MBIST_SOURCE)/
+	for patch in $(MBIST_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(MBIST_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(MBIST_SOURCE) && $(PYTHON) tests/cases/gen_cases.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(MBIST_SOURCE)/tests/test_model.py
+	printf '%s\n' $(MBIST_PATCHES) > $@
+
+mbist-bench: mbist-source
+	signoff run signoff/gbr_165_mbist.toml --only lock,design,bench --out build/signoff/gbr_165_mbist_bench
+
+# The level is synthesized afresh and laid out by the spare base's flow in a
+# build folder of its own, with settings that include the base's
+MBIST_FLOW   = $(MBIST_BUILD)/flow
+MBIST_CONFIG = flow/gbr_165_mbist.mk
+MBIST_MAKE   = $(MAKE) --no-print-directory FLOW_CONFIG=$(MBIST_CONFIG) FLOW_BUILD=$(MBIST_FLOW) \
+               RTL_FILES="$(MBIST_RTL)"
+
+.PHONY: mbist-synth mbist-floorplan mbist-place mbist-cts mbist-grt mbist-route mbist-finish mbist-eco \
+        mbist-place-def mbist-early mbist-check-floorplan
+
+mbist-synth mbist-floorplan mbist-place mbist-cts mbist-grt mbist-route mbist-finish mbist-eco: mbist-%: mbist-source
+	$(MBIST_MAKE) $*
+
+MBIST_PLACED         = $(MBIST_FLOW)/results/3_place.def
+MBIST_RESULTS        = $(MBIST_FLOW)/eco/results
+MBIST_FLOORPLAN_DEF ?= $(MBIST_PLACED)
+
+mbist-place-def: mbist-source
+	$(MBIST_MAKE) $(MBIST_PLACED)
+
+mbist-early: mbist-place-def
+	signoff run signoff/gbr_165_mbist.toml --early $(MBIST_PLACED) --out build/signoff/gbr_165_mbist_early
+
+mbist-check-floorplan: mbist-source
+	$(MBIST_MAKE) check-floorplan FLOORPLAN_DEF=$(MBIST_FLOORPLAN_DEF)
+
