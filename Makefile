@@ -186,7 +186,7 @@ $(REPORTS)/timing/func.summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tc
 # Clock tree
 # ============================================================================
 
-CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl $(REPAIR_SETTINGS_TCL)
+CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl $(filter-out flow/clock_tree.tcl,$(PRE_CTS_TCL)) $(REPAIR_SETTINGS_TCL)
 
 cts: $(RESULTS)/4_cts.def $(REPORTS)/timing_cts/func.summary.txt
 

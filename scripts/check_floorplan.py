@@ -171,10 +171,15 @@ def main():
     utilization = 100 * used / (um(core[2] - core[0]) * um(core[3] - core[1]))
     # A finished layout also holds the clock tree and the repairs' cells, so
     # the target is judged at placement only.
+    # A level whose window the specification derives from its own synthesis
+    # names a tolerance and a ceiling of its own.
     target = float(settings["CORE_UTILIZATION_TARGET"])
+    tolerance = float(settings.get("CORE_UTILIZATION_TOLERANCE", "2"))
+    ceiling = float(settings.get("CORE_UTILIZATION_CEILING", "100"))
     finished = any(c[0] in fill for c in components.values())
-    report.add("utilization", f"{utilization:.1f}% of the core", f"{target:.0f}% +- 2 at placement",
-               None if finished else abs(utilization - target) <= 2)
+    window = f"{target:g}% +- {tolerance:g} at placement" + (f", at most {ceiling:g}%" if ceiling < 100 else "")
+    report.add("utilization", f"{utilization:.1f}% of the core", window,
+               None if finished else abs(utilization - target) <= tolerance and utilization <= ceiling)
     unplaced = [name for name, c in components.items() if c[1] == "UNPLACED"]
     report.add("placed cells", f"{len(components) - len(unplaced)} of {len(components)}", "all", not unplaced)
 
