@@ -161,7 +161,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(REPORTS)/floorplan.txt $(FL
 # Placement
 # ============================================================================
 
-PLACE_HOOKS = flow/channel_registers.tcl flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl \
+PLACE_HOOKS = flow/channel_registers.tcl flow/scan_stitch.tcl flow/channel_limit.tcl flow/channel_release.tcl $(PRE_GLOBAL_PLACE_TCL) \
               flow/port_diodes.tcl $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(PLACE_SOURCED_TCL)
 
 place: $(RESULTS)/3_place.def $(REPORTS)/timing/func.summary.txt

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# gbr_165_mbist_skip_io.tcl    Spare islands and collar regions, then placement
+# ----------------------------------------------------------------------------
+
+# The collars' regions stand before the placement that the chains are
+# stitched by, so that each chain follows the collars' final places.
+source [file join [file dirname [info script]] channel_registers.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] gbr_165_mbist_collars.tcl]
+
+global_placement -skip_io -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
