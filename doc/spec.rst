@@ -1355,9 +1355,16 @@ read, the lowest macro number is recorded.
 
 The register file decodes ``MBIST_CTRL``, applies the start rule of the
 interface specification (section 5.4) and sends the sequencer a one-cycle
-start. A strip's start is refused with code 1 while the test runs, and the
-stream input's ready falls through a term of its own. The write-in-progress
-term of the start rule is the band writer's ``write_load`` or ``hold``.
+start from a flop of its own, which also keeps ``MBIST_STATUS.REFUSED``,
+since a refusal while no test runs finds the test's clock gate closed. A
+strip's start is refused with code 1 while the test runs, and the stream
+input's ready falls through a term of its own. The write-in-progress term of
+the start rule is the band writer's ``write_load`` or ``hold``. The start
+pulse is the command's ``select_on`` and ``clear`` as well, and each collar's
+select flop takes ``select_on`` and ``select_off`` from the bus unregistered,
+so that the select rises one edge ahead of the sequencer's first command.
+``RUNNING`` is the start pulse or the sequencer's running flop, and that one
+net enables the test's root clock gate.
 
 14.4 Test-port select
 ---------------------
@@ -1427,8 +1434,27 @@ Collar C           41     5,800         as collar A with the 8 flops of bits 47:
 Total              247    29,400        about 1,270 cells
 =================  =====  ============  ===================================================
 
-That is 1.5% of the frozen core (1,992,393 um2). The spare base placed at
-55.8%, so the level is expected at about 57.3%, above the 52 to 56% window that the floorplan check
+The trial synthesis (run T2) gave the figures below, with each flop
+counted as its scan twin as the floorplan report does. The logic is 1,605
+cells (ties and buffers aside) where about 1,270 were estimated, since the
+compares and the data decode map to more, smaller gates. Its area is 2%
+and its flops 12% under the estimate.
+
+=================  =====  =====  ============
+Unit               Cells  Flops  Area (um2)
+=================  =====  =====  ============
+Sequencer          241    116    8,548
+Collar A           538    31     7,223
+Collar B           494    31     7,000
+Collar C           332    39     6,002
+Total              1,605  217    28,773
+=================  =====  =====  ============
+
+The register file adds two flops (the start pulse and ``REFUSED``). The
+synthesized netlist has 34,516 cells and 598,079 um2 against 32,724 cells
+and 568,089 um2 for the spare base, so the test adds 29,990 um2, 1.5% of
+the frozen core (1,992,393 um2). The spare base placed at 55.8%, so the
+level is expected at about 57.3% (run T2 placed at 57.5%), above the 52 to 56% window that the floorplan check
 holds the released levels to. The requirements' 54% is the start of the
 outline that RTL freeze fixed, and this level keeps that outline and its
 pins, so its utilization follows from the cells that it adds. The level's

@@ -33,13 +33,15 @@ export PRE_CTS_TCL = flow/gbr_165_mbist_clock_tree.tcl
 # Placement
 # ============================================================================
 
-# Each collar stands in the channel of the two macros that it tests, which
-# takes its cells beside their pins and read registers. Channel C holds
-# 9,750 um2 of registers at the pins and the 6,000 um2 of its collar, 51% of
-# its 30,600 um2 at a height of 50 um, so it is made 10 um higher (43%), and
-# the channels' density limit rises from 40 to 45% to take the collars of
-# channels A and B (40 and 41% of 72,900 um2) during global placement.
+# Each collar's registers are spread along the middle rows of its channel,
+# and its logic is left to the placer.
+# Channel C holds 9,750 um2 of registers at the pins and the 6,000 um2 of
+# its collar, 51% of its 30,600 um2 at a height of 50 um, so it is made
+# 10 um higher (43%). The channels' density limit rises from 40 to 55%:
+# at 45% the collars' logic was pushed to the channels' west mouths and
+# global routing found 356 gcell edges short of tracks there, at 55% 63
+# (runs T2d and T2e).
 export STACK_SPACE_BELOW    = 0 90.0 5.0 60.0 5.0 90.0
-export CHANNEL_DENSITY      = 45
+export CHANNEL_DENSITY      = 55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/gbr_165_mbist_skip_io.tcl
 PLACE_SOURCED_TCL = flow/spare_cells.tcl flow/gbr_165_mbist_collars.tcl

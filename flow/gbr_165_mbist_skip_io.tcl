@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# gbr_165_mbist_skip_io.tcl    Spare islands and collar regions, then placement
+# gbr_165_mbist_skip_io.tcl    Spare islands and collars, then placement
 # ----------------------------------------------------------------------------
 
-# The collars' regions stand before the placement that the chains are
-# stitched by, so that each chain follows the collars' final places.
+# The collar registers take their places before the placement that the
+# chains are stitched by, so that each chain follows them.
 source [file join [file dirname [info script]] channel_registers.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] gbr_165_mbist_collars.tcl]

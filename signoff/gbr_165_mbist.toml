@@ -103,3 +103,36 @@ to_ns    = "full_end_ns"
 figure = "bench_mbist_cycles"
 min    = 17926
 max    = 17926
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each adds a third patch to eco/mbist/ in the copy, which the bench's runs
+# of the memory test must catch
+[[fault]]
+patch = "eco/mbist/faults/compare_ignores_bit.patch"
+build = "make mbist-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mbist/faults/element_dropped.patch"
+build = "make mbist-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mbist/faults/select_left_high.patch"
+build = "make mbist-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/mbist/faults/start_during_strip.patch"
+build = "make mbist-source"
+fails = "bench"
+
+# A coupling fault escapes a test with one background (specification,
+# section 14.7), which fault list A's run shows
+[[fault]]
+patch = "eco/mbist/faults/single_background.patch"
+build = "make mbist-source"
+fails = "bench"
