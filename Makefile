@@ -33,7 +33,8 @@ all: place
 check: prerequisites
 	$(MAKE) model-tests bench dose-max-bench place equivalence early dose-max-early check-floorplan \
 	  grade-bench grade-early grade-check-floorplan \
-	  spare-bench metal-bench spare-early spare-check-floorplan spare-check-placed
+	  spare-bench metal-bench spare-early spare-check-floorplan spare-check-placed \
+	  mbist-bench mbist-early mbist-check-floorplan
 
 # Commands, Python packages and kit files that the build needs, checked
 # before the first stage so that a long build does not stop halfway
@@ -384,6 +385,7 @@ signoff: prerequisites
 	$(MAKE) eco views dose-max-synth dose-max-eco dose-max-views
 	$(MAKE) grade-eco grade-views
 	$(MAKE) spare-eco metal-synth metal-eco metal-views
+	$(MAKE) mbist-eco
 	status=0; \
 	$(call signoff-level,gbr,$(SIGNOFF_SUMMARY)) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -400,6 +402,8 @@ signoff: prerequisites
 	$(call signoff-level,gbr_165_metal,$(METAL_VIEWS_SUMMARY)) || status=1; \
 	$(MAKE) metal-own-checks || status=1; \
 	$(MAKE) metal-handoff || status=1; \
+	$(call signoff-level,gbr_165_mbist,$(MBIST_BUILD)/signoff_summary.txt) || status=1; \
+	$(MAKE) mbist-own-checks || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -678,6 +682,25 @@ ir-bumps: $(SRAM_VIEWS)
 	  --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --vcd $(POWER_BUILD)/idle_power/full.vcd \
 	  --scope gbr_power_tb/bench/dut --bump-pitch-um $(IR_BUMP_PITCH_UM) --bump-size-um $(IR_BUMP_SIZE_UM) \
 	  --limit-pct $(IR_LIMIT_PCT) --timer '$(TIMER)' --work $(POWER_BUILD)/ir_bumps
+
+# Power and static drop of a run other than the workload, in its own
+# windows: the memory test's run of the level that has one
+TEST_POWER_RUN    ?= mbist
+TEST_POWER_WINDOW ?= mbist
+
+.PHONY: test-power test-ir
+
+test-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(SRAM_VIEWS)
+	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' \
+	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --design $(LEVEL_DESIGN) \
+	  --test $(TEST_POWER_RUN) --full-window $(TEST_POWER_WINDOW) --idle-window $(TEST_POWER_WINDOW)_idle \
+	  --limit-pct $(IDLE_POWER_LIMIT_PCT) --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/test_power
+
+test-ir: $(SRAM_VIEWS)
+	$(PYTHON) scripts/ir_bumps.py --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' --lef $(LAYOUT_LEFS) \
+	  --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --vcd $(POWER_BUILD)/test_power/$(TEST_POWER_WINDOW).vcd \
+	  --scope gbr_power_tb/bench/dut --bump-pitch-um $(IR_BUMP_PITCH_UM) --bump-size-um $(IR_BUMP_SIZE_UM) \
+	  --limit-pct $(IR_LIMIT_PCT) --timer '$(TIMER)' --work $(POWER_BUILD)/test_ir_bumps
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(DOSE_MAX_BUILD) $(VIEWS) $(GRADE_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(MBIST_BUILD)
@@ -1043,4 +1066,25 @@ mbist-early: mbist-place-def
 
 mbist-check-floorplan: mbist-source
 	$(MBIST_MAKE) check-floorplan FLOORPLAN_DEF=$(MBIST_FLOORPLAN_DEF)
+
+# The own checks of the release on the level's final layout and sources,
+# with the memory test's power and static drop beside the workload's. The
+# test's drop needs the test's activity, so it follows its power.
+MBIST_CHECKS = FINAL_RTL_FILES="$(MBIST_RTL)" LEVEL_DESIGN=designs/gbr_165_mbist.json \
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(MBIST_BUILD)/dft POWER_BUILD=$(MBIST_BUILD)/power
+MBIST_SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --list $(MBIST_FLOW)/results/spare_cells.txt \
+  --chains $(MBIST_FLOW)/results/scan_chains.txt --distance-um $(SPARE_DISTANCE_UM)
+
+.PHONY: mbist-own-checks mbist-spare-check
+
+mbist-spare-check:
+	$(MBIST_SPARE_CHECK) --def $(MBIST_RESULTS)/6_final.def
+
+mbist-own-checks: mbist-source
+	status=0; \
+	$(MBIST_MAKE) -k $(filter-out view-timing,$(SIGNOFF_SCRIPTS)) $(MBIST_CHECKS) || status=1; \
+	$(MBIST_MAKE) test-power $(MBIST_CHECKS) && $(MBIST_MAKE) test-ir $(MBIST_CHECKS) || status=1; \
+	$(MBIST_MAKE) check-floorplan FLOORPLAN_DEF=$(MBIST_RESULTS)/6_final.def || status=1; \
+	$(MBIST_MAKE) mbist-spare-check || status=1; \
+	exit $$status
 

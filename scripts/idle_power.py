@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rc", required=True, help="layer RC of the placement estimate")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--test", default="workload", help="the run whose windows are taken")
     parser.add_argument("--full-window", default="full", help="FIGURE NAME_start_ns and NAME_end_ns")
     parser.add_argument("--idle-window", default="idle")
     parser.add_argument("--limit-pct", type=float, default=15.0)
@@ -165,10 +166,10 @@ def main():
     root = Path.cwd()
     bench = json.loads(Path(args.design).read_text())["bench"]
     args.bench = [Path(name).resolve() for name in bench["files"]]
-    # The design's own workload run, with its period where it names one
-    workloads = [entry for entry in bench["plusargs"] if entry.split()[0] == "+test=workload"]
+    # The design's own run of that test, with its period where it names one
+    workloads = [entry for entry in bench["plusargs"] if entry.split()[0] == f"+test={args.test}"]
     if len(workloads) != 1:
-        fail(f"{args.design} lists {len(workloads)} workload runs, not one")
+        fail(f"{args.design} lists {len(workloads)} {args.test} runs, not one")
     args.workload = workloads[0]
     for path in [Path(name) for name in [args.netlist, args.def_file, args.sdc, args.rc]
                  + args.lef + args.lib + ([spef] if spef else [])] + args.bench:
@@ -188,7 +189,7 @@ def main():
     for name in (args.full_window, args.idle_window):
         for edge in ("start", "end"):
             if f"{name}_{edge}_ns" not in figures:
-                fail(f"the workload run printed no FIGURE {name}_{edge}_ns")
+                fail(f"the {args.test} run printed no FIGURE {name}_{edge}_ns")
         windows[name] = (figures[f"{name}_start_ns"], figures[f"{name}_end_ns"])
         if windows[name][1] <= windows[name][0]:
             fail(f"window {name} is empty: {windows[name][0]} to {windows[name][1]} ns")
@@ -244,7 +245,7 @@ def main():
 
     source = f"SPEF {spef}" if parasitics[1] == "spef" else "estimated from placement, no SPEF given"
     clocks = "propagated clocks" if int(tree[1]) else "ideal clocks (no tree)"
-    print(f"Standard-cell power of the workload run of {args.netlist}")
+    print(f"Standard-cell power of the {args.test} run of {args.netlist}")
     print(f"Typical corner, layout {args.def_file}, parasitics {source}, {clocks}")
     print()
     print(f"{'Window':<8}{'From ns':>9}{'To ns':>9}{'Internal':>10}{'Switching':>11}{'Leakage':>10}"

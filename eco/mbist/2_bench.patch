@@ -935,7 +935,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1783,6 +2033,49 @@
+@@ -1783,6 +2033,59 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -946,6 +946,8 @@
 +    int          index = lookup("LIN2");
 +    int          taken_before;
 +    logic [31:0] data;
++    realtime     idle_start;
++    realtime     test_start;
 +
 +    // Reset values, and a write of 0 that starts nothing
 +    expect_reg(A_MBIST_STATUS, '0, "MBIST_STATUS after reset");
@@ -954,10 +956,18 @@
 +    expect_reg(A_MBIST_STATUS, '0, "MBIST_STATUS after a write of 0");
 +    expect_reg(A_MBIST_CTRL, '0, "MBIST_CTRL");
 +
-+    // Fault-free test under stops, which it ignores
++    // Idle window, then the fault-free test under stops, which it ignores.
++    // Its window for the test's power lies inside the 108.6 us of the test.
++    idle_start = $realtime;
++    repeat (500) @(negedge clk);
++    $display("FIGURE mbist_idle_start_ns %0d", longint'(idle_start));
++    $display("FIGURE mbist_idle_end_ns %0d", longint'($realtime));
 +    set_stops(30, 8);
++    test_start = $realtime;
 +    run_mbist("fault-free");
 +    $display("FIGURE mbist_cycles %0d", ready_low);
++    $display("FIGURE mbist_start_ns %0d", longint'(test_start) + 2000);
++    $display("FIGURE mbist_end_ns %0d", longint'(test_start) + 100000);
 +    set_stops(0, 1);
 +
 +    // Second test with a tuser beat waiting, which the next strip takes
@@ -985,7 +995,7 @@
    // Run selection
    // --------------------------------------------------------------------------
  
-@@ -1803,6 +2096,7 @@
+@@ -1803,6 +2106,7 @@
      end
      if (table_words[4] !== ID_VALUE)
        fail($sformatf("model gives ID %08h, bench %08h", table_words[4], ID_VALUE));
@@ -993,7 +1003,7 @@
      repeat (4) @(posedge cfg_clk);
  
      case (test)
-@@ -1811,13 +2105,13 @@
+@@ -1811,13 +2115,13 @@
        "warp":       begin watchdog_ns = 0.6e6; test_warp();       end
        "edges":      begin watchdog_ns = 0.6e6; test_edges();      end
        "lines":      begin watchdog_ns = 0.6e6; test_lines();      end
