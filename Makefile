@@ -694,7 +694,7 @@ test-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(SRAM_VIEWS)
 	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' \
 	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --design $(LEVEL_DESIGN) \
 	  --test $(TEST_POWER_RUN) --full-window $(TEST_POWER_WINDOW) --idle-window $(TEST_POWER_WINDOW)_idle \
-	  --limit-pct $(IDLE_POWER_LIMIT_PCT) --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/test_power
+	  --report-only --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/test_power
 
 test-ir: $(SRAM_VIEWS)
 	$(PYTHON) scripts/ir_bumps.py --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' --lef $(LAYOUT_LEFS) \
@@ -1069,9 +1069,12 @@ mbist-check-floorplan: mbist-source
 
 # The own checks of the release on the level's final layout and sources,
 # with the memory test's power and static drop beside the workload's. The
-# test's drop needs the test's activity, so it follows its power.
+# test's drop needs the test's activity, so it follows its power. The
+# simulations take the level's SRAM models, as sign-off does.
 MBIST_CHECKS = FINAL_RTL_FILES="$(MBIST_RTL)" LEVEL_DESIGN=designs/gbr_165_mbist.json \
-  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(MBIST_BUILD)/dft POWER_BUILD=$(MBIST_BUILD)/power
+  FUNC_SDC=constraints/gbr_165_func.sdc DFT_BUILD=$(MBIST_BUILD)/dft POWER_BUILD=$(MBIST_BUILD)/power \
+  SRAM_MODELS="$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  SIM_MODELS="$(addprefix $(MBIST_SOURCE)/tb/,gbr_sram_fault_pkg.sv gbr_sram_fault.sv $(addsuffix .sv,$(SRAMS)))"
 MBIST_SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --list $(MBIST_FLOW)/results/spare_cells.txt \
   --chains $(MBIST_FLOW)/results/scan_chains.txt --distance-um $(SPARE_DISTANCE_UM)
 

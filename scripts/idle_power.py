@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--full-window", default="full", help="FIGURE NAME_start_ns and NAME_end_ns")
     parser.add_argument("--idle-window", default="idle")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--report-only", action="store_true",
+                        help="give the windows' power with no idle limit, as for a run other than the workload")
     parser.add_argument("--simulator", required=True, help="command with {top} and {list}")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script")
     parser.add_argument("--work", required=True)
@@ -263,6 +265,11 @@ def main():
     print()
 
     full, idle = cells[args.full_window]["total"], cells[args.idle_window]["total"]
+    if args.report_only:
+        macros = power[args.full_window]["Macro"]["total"]
+        print(f"POWER REPORT PASS: {args.full_window} {full:.3f} mW of cells and {macros:.3f} mW of macros, "
+              f"{full + macros:.3f} mW in all; {args.idle_window} {idle:.3f} mW of cells, {Path(args.netlist).name}")
+        return
     ratio = 100 * idle / full
     summary = (f"idle {idle:.3f} mW is {ratio:.1f}% of full load {full:.3f} mW, limit {args.limit_pct:g}%, "
                f"{Path(args.netlist).name}")
