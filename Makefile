@@ -1091,3 +1091,15 @@ mbist-own-checks: mbist-source
 	$(MBIST_MAKE) mbist-spare-check || status=1; \
 	exit $$status
 
+
+# The level's final layout with the memory test's sequencer and collars
+# highlighted
+.PHONY: mbist-picture
+
+mbist-picture: $(MBIST_BUILD)/gbr_165_mbist.png
+
+$(MBIST_BUILD)/gbr_165_mbist.png: $(MBIST_RESULTS)/6_final.def flow/picture_mbist.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_mbist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep '^picture_mbist:' $@.log

@@ -1542,3 +1542,42 @@ write and mask pins, since the test port bypasses them, nor the read
 registers' paths to the lanes. Those are exercised by every strip of the
 bench. The chip's own production test must cover them with functional
 patterns, as it did before this release.
+
+14.8 Layout
+-----------
+
+The level is laid out by the spare base's flow (flow/gbr_165_mbist.mk) with
+the changes below, which trial T2 decided.
+
+=====================  ================================================================
+Item                   Setting
+=====================  ================================================================
+Macro stack            as the spare base, with channel C 60 um high in place of 50 um
+Channel density limit  55% during global placement, in place of 40%
+Collar registers       spread along the middle rows of their channel before the
+                       placement that the chains follow, and held there through global
+                       placement
+Sequencer              left to the placer, which puts it south of the stack
+Tree                   the early branch ends at the six ``A_CLK`` and six ``A_BIST_CLK``
+                       pins and the writer's hold register, 1.0 ns ahead of the leaves
+Spare islands          as the spare base, 47 islands and 645 cells
+=====================  ================================================================
+
+Channel C holds the count memories' registers at the pins (9,750 um2) and
+its collar (6,000 um2), 51% of its area at a height of 50 um and 43% at
+60 um. At a density limit of 45% the collars' logic was pushed to the
+channels' west mouths and the global route found 356 gcell edges short of
+tracks there, and at 55% it found 63, against 2 in the spare base. Regions
+of the channels would hold the collars' logic in, but the placer closes a
+region to every cell outside its group, which pushed the registers at the
+pins out and grew the wire by half. The collars' logic therefore still sits
+at the channels' west mouths, and the decoded test data runs from there
+along the channel to the pins. Its worst path had +0.435 ns of setup in run
+L1.
+
+The layout (run L1) placed at 57.6% of the frozen core and finished at
+59.1%, and met every limit of the grade. The memory test draws 15.1 mW in
+the standard cells and 49.9 mW in the six SRAMs at the typical corner,
+against 60.9 and 45.0 mW in the workload, and the static drop with its
+activity is at most 0.17% at bumps every 150 um, against 0.18% with the
+workload's (run S17).

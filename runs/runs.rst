@@ -68,6 +68,15 @@ W2     3539c43  5      mutants     --         --        --        --           -
 W3     9da2d89  5      mutants     --         --        --        --           --   --          s15_release_1_4.rst
 S15    9da2d89  5      sign-off    +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
 S16    9da2d89  5      release     +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
+T2a    --       5      global rt   +0.416     0         +0.085    208 edges    --   --          t2_mbist_trial.rst
+T2b    --       5      global rt   --         --        --        overflow     --   --          t2_mbist_trial.rst
+T2c    --       5      global rt   −2.104     −18.3     +0.001    301 edges    --   --          t2_mbist_trial.rst
+T2d    --       5      global rt   +0.167     0         +0.053    356 edges    --   --          t2_mbist_trial.rst
+T2e    --       5      global rt   +0.483     0         +0.078    63 edges     --   --          t2_mbist_trial.rst
+T2f    --       5      global rt   +0.230     0         −0.015    346 edges    --   --          t2_mbist_trial.rst
+T2g    --       5      global rt   +0.175     0         −0.058    207 edges    --   --          t2_mbist_trial.rst
+L1     40c07e4  5      routed      +0.353     0         +0.058    63 edges     --   --          l1_mbist_layout.rst
+S17    e0ecc70  5      sign-off    +0.418     0         +0.065    63 edges     0    663,152     l1_mbist_layout.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 
 Overflow is that of the global-route estimate after placement, or of the
@@ -120,3 +129,13 @@ rebased. W3 is its final draw of the mutants check (the default draw and
 seeds 1 to 12 at the four levels with a bench), S15 its clean sign-off of
 all five levels and S16 its release runs on S15's build; the rows of S15
 and S16 give the change, whose layout equals C3's.
+
+From T2 on, the rows give the memory test level (``gbr_165_mbist``) of
+release 1.5, a new synthesis and layout of release 1.3's function with the
+memory test. T2a to T2g are trial placements of the collars, each taken
+through the global route in a build of its own from the RTL of the design
+patch, with the global router's gcell edges short of tracks as overflow
+(the spare base had 2). L1 is the layout with T2e's settings, with the
+flow's figures, and S17 the level's whole sign-off on it, whose layout
+equals L1's by checksum.
+

@@ -21,6 +21,18 @@ sign-off command's mutants check left alive are caught, proved harmless or
 listed with a reason. The chip keeps release 1.3's views, which rebuilt
 byte for byte at release 1.4.
 
+Release 1.5 is in work and not released. It adds a memory built-in self-test
+of the six SRAMs (March C- with seven data backgrounds, through each
+macro's test port, started and read through the register port at 0x10 to
+0x12, `ID` version 0x04) as level `gbr_165_mbist`, laid out afresh in the
+frozen outline with release 1.3's pins. The level's layout passed its whole
+sign-off (run S17, SIGNOFF PASS with 31 checks, setup +0.418 ns, hold
++0.065 ns) and every own check, and a test takes 17,926 `clk` cycles. Its
+views, its integration notes and the release runs of all six levels are
+not yet made (runs/l1_mbist_layout.rst, specification section 14).
+doc/images/gbr_165_mbist.png shows its layout with the sequencer and the
+three collars highlighted (run S17's layout, `make mbist-picture`).
+
 ![Release 1.3 with its spare islands](doc/images/gbr_165_spare.png)
 
 *The base of release 1.3 with its 47 spare islands highlighted (run B3,
@@ -260,7 +272,7 @@ placement. `.ci/run` installs what it needs and calls it.
 | `make cts`, `make route`, `make finish`, `make eco` | clock tree, routing, GDS, ECO of the routed layout |
 | `make views` | GDS, LEF, Liberty (`func` and `shift`, slow and fast), netlist, SPEF (slow, fast), SDC (`func`, `shift`) in build/views, all without a date, so a rebuild of the same layout gives the same bytes |
 | `make prerequisites` | commands, Python packages and kit files that the build needs |
-| `make signoff` | clean rebuild of all five levels to GDS, and for each the whole sign-off run, the own checks and the hand-off set |
+| `make signoff` | clean rebuild of all six levels to GDS, and for each the whole sign-off run, the own checks and the hand-off set (none yet for the memory test level) |
 | `make handoff` | the views with the judging sign-off report and a manifest of checksums and commit |
 | `make release-views` | copies the LEF and timing models into views/ for commit |
 | `make dose-max-source`, `make dose-max-synth` | the patched copy of release 1.1 in build/dose_max/source, and its synthesis |
@@ -277,6 +289,8 @@ placement. `.ci/run` installs what it needs and calls it.
 | `make metal-eco` | the metal-only change on the base's final layout, to GDS and timing reports |
 | `make metal-views`, `metal-handoff`, `metal-release-views`, `metal-view-timing` | release 1.3's views in build/gbr_165_metal/views and views/gbr_165_metal/ |
 | `make metal-own-checks`, `metal-spare-check`, `metal-picture` | the own checks and the spare check on the change's layout, and its picture |
+| `make mbist-source`, `mbist-bench`, `mbist-synth`, `mbist-place`, `mbist-eco` | the memory test level's copy (eco/mbist/) in build/gbr_165_mbist/source, its bench, and its layout stage by stage to GDS |
+| `make mbist-early`, `mbist-check-floorplan`, `mbist-own-checks`, `mbist-spare-check`, `mbist-picture` | its early sign-off, floorplan check, own checks (the test's power and drop included), spare check and picture |
 | `make own-checks` | the project's own checks |
 | `make mutant-proofs` | the own proof of each surviving mutant listed in tests/mutant_proofs.txt, on the draw that left it |
 | `make picture` | PNGs of the placed and the routed layout |
