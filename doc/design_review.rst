@@ -496,24 +496,24 @@ RTL was written. The covering runs are those of the level ``gbr_165_mbist``.
    * - N1
      - The frozen core is 1,992,393 um2 and the spare base placed at 55.8%. About 1,500 MBIST cells with about 350 scan flops add 27,000 to 34,000 um2, so placement reaches 57.2 to 57.5%, and the floorplan check's 52 to 56% window fails. Taking every spare island out frees only 6,087 um2.
      - The specification derives the MBIST area before the RTL, and the collars register only the narrow command. The level's utilization window is a written decision (section 14.6): its placement is judged against the figure from its trial synthesis, within 1 point and at most 58%, with the spare islands kept. The released levels keep 54 +- 2%.
-     - trial synthesis record with the area per unit; the level's floorplan check; global route overflow
+     - run T2 (trial synthesis, 28,773 um2 of test logic, and placements through the global route); the level's floorplan check at 57.6% in run S17; run L1's global route, 63 gcell edges short of tracks, routed without a violation
    * - N2
      - One fault per run at one macro, and every kind in a bank and in a count memory, needs at least eight fault runs. Release 1.3's level has twelve runs and the command allows twelve. A fault in a word that a strip uses changes its doses.
      - One plusarg names up to one fault per macro, six at once. Three fault lists cover every kind, each in words that its run's strips never use, inside existing runs (section 14.7).
-     - design check of the level (twelve runs); runs ``refuse``, ``reset_core`` and ``reset_cfg`` with their failure bits and records
+     - design check of the level in run S17 (twelve runs); runs ``refuse``, ``reset_core`` and ``reset_cfg`` with the failure bits and records of lists A, B and C
    * - N3
      - The kit's datasheet allows no operation in the cycle before and after a change of ``A_BIST_EN``. The test operates in every cycle, so a select that falls at once with an asynchronous ``rst_n`` breaks the rule at every mid-test reset.
      - ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` fall with the reset at once, and ``A_BIST_EN`` falls at the second ``clk`` edge after it, inside the 120 ns reset. The models' assertion stays active through resets.
-     - run ``reset_core`` with the select assertion at every macro
+     - run ``reset_core`` with the select assertion at every macro, in run S17 on RTL and on both netlists
    * - N4
      - Bits 47:44 of the count memories have no read register, so a stuck-at 1 at bit 45 passes a test that claims every bit.
      - Collar C loads ``A_DOUT[47:44]`` of both count memories into eight flops of its own. Those pins have no other load.
-     - a fault in bits 47:44 of a count memory, found in its run
+     - lists A and C, with faults at bits 45, 44 and 44 of the count memories, in runs ``refuse`` and ``reset_cfg``
    * - N5
      - Requiring the input buffer empty refuses the test in a system whose source keeps two beats of the next strip waiting (interface specification, section 3.3), and protects nothing, since no beat reaches the memories without an accepted strip.
      - A start is accepted with no strip running and no write in progress. ``s_axis_tready`` is low through the test, and waiting beats stay.
-     - run ``mbist``: a start with a ``tuser`` beat waiting, then a strip with exact doses
+     - run ``mbist``: a start with a ``tuser`` beat waiting, then a strip with exact doses (run S17)
    * - N6
      - A mid-test reset of a fault-free test leaves no failure bit or record set, so a result that a reset fails to clear still passes.
      - The reset check follows a failure that has been recorded, and reads ``MBIST_STATUS`` and ``MBIST_FAIL`` at their reset values.
-     - run ``reset_core``
+     - run ``reset_core`` after list B's first failure (run S17)
