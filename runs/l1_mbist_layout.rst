@@ -119,9 +119,38 @@ and the output stage idle, draw 15.1 mW against 60.9 mW. The floorplan
 check found the placement at 57.6%, inside the level's window, and the
 spare check found all 645 spare cells at their places and tied.
 
+Released levels
+===============
+
+The level changed files that the released levels' builds also read: the
+Makefile (new targets and hook lists), the floorplan check (a tolerance and
+a ceiling that default to the released window), the power script (a run
+name that defaults to the workload) and the simulator include (SRAM models
+that default to the kit's). No flow script or setting of theirs changed.
+The five released layouts were built again on a fresh clone of e0ecc70
+(``make eco dose-max-synth dose-max-eco grade-eco spare-eco metal-synth
+metal-eco``, with build/ empty), and their files compared by sha256 with
+those of release 1.4's clean build (run S15) and with the released
+manifests.
+
+=====================  ===========  ===========  ===========  =========================================
+Level                  Synthesis    Final DEF    Final        Result
+                                                 netlist
+=====================  ===========  ===========  ===========  =========================================
+release 1.0            29a4bc0d     f072767e     5467ab04     equal to its manifest (route A of run D2)
+``gbr_dose_max``       51343962     3f74aa5b     865d57d7     equal to its manifest (route A)
+``gbr_165``            169a66da     1091bab7     5af416d1     equal to S15 and to its manifest
+``gbr_165_spare``      169a66da     2fb1082a     4dc68bd3     equal to S15
+``gbr_165_metal``      0de1d91c     a6815ae8     65751b4a     equal to S15
+=====================  ===========  ===========  ===========  =========================================
+
+The final DEFs of releases 1.0 and 1.1 came out as their released ones
+(route A), where S15 had given route B (e732bdc5 and 4eea5544); the
+integration notes, section 13, give both.
+
 Not done
 ========
 
 The level's views (LEF, timing models, netlist, SPEF, SDC) and their view
-timing check were not written. The released levels were not rebuilt in
-this run.
+timing check were not written. The released levels' views, sign-off and
+release runs were not repeated.
