@@ -1103,3 +1103,22 @@ $(MBIST_BUILD)/gbr_165_mbist.png: $(MBIST_RESULTS)/6_final.def flow/picture_mbis
 	  $(PINNED) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_mbist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	grep '^picture_mbist:' $@.log
+
+# Views of the memory test level, from its final layout. Its targets run in
+# a make that reads the level's settings. The models time the inputs of a
+# gate one by one, as sign-off does, like release 1.3's.
+MBIST_VIEWS           = $(MBIST_BUILD)/views
+MBIST_VIEWS_LAYOUT    = $(MBIST_RESULTS)/6_final
+MBIST_VIEWS_SIGNOFF   = build/signoff/gbr_165_mbist
+MBIST_VIEWS_SUMMARY   = $(MBIST_BUILD)/signoff_summary.txt
+MBIST_VIEWS_COMMITTED = views/gbr_165_mbist
+MBIST_VIEWS_SETTINGS  = $(VIEW_SETTINGS_TCL)
+
+ifeq ($(FLOW_CONFIG),$(MBIST_CONFIG))
+$(eval $(call level-views,mbist-,MBIST_VIEWS))
+else
+.PHONY: mbist-views mbist-handoff mbist-release-views mbist-view-timing
+
+mbist-views mbist-handoff mbist-release-views mbist-view-timing: mbist-source
+	$(MBIST_MAKE) $@
+endif

@@ -148,9 +148,26 @@ The final DEFs of releases 1.0 and 1.1 came out as their released ones
 (route A), where S15 had given route B (e732bdc5 and 4eea5544); the
 integration notes, section 13, give both.
 
+Views
+=====
+
+``make mbist-views mbist-view-timing`` wrote the level's views from the
+final layout of L1 into build/gbr_165_mbist/views (GDS, LEF, Liberty of
+``func`` and ``shift`` at the slow and fast corners, netlist, SPEF, SDC),
+each timing model in a session of its own, and read the models back
+against S17's timing:
+
+::
+
+    VIEW TIMING PASS: 1536 figures in 2 modes at 2 corners within 10 ps of sign-off, with each input's wire delay
+
+The LEF's outline (1,687.2 by 1,217.16 um) and all 209 pins, supplies
+included, equal those of release 1.3's committed LEF (views/gbr_165_metal)
+in direction, layer and every rectangle.
+
 Not done
 ========
 
-The level's views (LEF, timing models, netlist, SPEF, SDC) and their view
-timing check were not written. The released levels' views, sign-off and
-release runs were not repeated.
+The level's views are not committed, have no manifest and are not yet
+named under ``[[rebuilt]]`` in its configuration. The released levels'
+views, sign-off and release runs were not repeated.

@@ -36,7 +36,11 @@ sdc  = ["constraints/gbr_165_shift.sdc"]
 # ---------------------------------------------------------------------------
 
 # The level's own models wrap the kit's behavioural core and add the faults
-# that a run names
+# that a run names. A_BIST_EN has no timing check in the kit's Liberty: it
+# is a quasi-static select that changes only with both enables low in the
+# cycle before, of and after the change (the kit's SRAM datasheet, operation
+# tables), which the models assert at every macro in every run
+# (specification, section 14.4). No key of this file applies to it.
 [[macro]]
 name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["build/gbr_165_mbist/source/tb/gbr_sram_fault_pkg.sv", "build/gbr_165_mbist/source/tb/gbr_sram_fault.sv",
