@@ -68,6 +68,8 @@ W2     3539c43  5      mutants     --         --        --        --           -
 W3     9da2d89  5      mutants     --         --        --        --           --   --          s15_release_1_4.rst
 S15    9da2d89  5      sign-off    +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
 S16    9da2d89  5      release     +0.220     0         +0.068    --           0    628,590     s15_release_1_4.rst
+W4     e796b71  5      mutants     --         --        --        --           --   --          w4_bench_messages_proofs.rst
+U1     e0ecc70  5      bench       --         --        --        --           --   --          u1_mbist_bench.rst
 T2a    --       5      global rt   +0.416     0         +0.085    208 edges    --   --          t2_mbist_trial.rst
 T2b    --       5      global rt   --         --        --        overflow     --   --          t2_mbist_trial.rst
 T2c    --       5      global rt   −2.104     −18.3     +0.001    301 edges    --   --          t2_mbist_trial.rst
@@ -130,12 +132,13 @@ seeds 1 to 12 at the four levels with a bench), S15 its clean sign-off of
 all five levels and S16 its release runs on S15's build; the rows of S15
 and S16 give the change, whose layout equals C3's.
 
-From T2 on, the rows give the memory test level (``gbr_165_mbist``) of
+W4 repeats the own proofs of variant B by ``make mutant-proofs`` after
+the sink's messages were mended. From T2 on, the rows give the memory test level (``gbr_165_mbist``) of
 release 1.5, a new synthesis and layout of release 1.3's function with the
 memory test. T2a to T2g are trial placements of the collars, each taken
 through the global route in a build of its own from the RTL of the design
 patch, with the global router's gcell edges short of tracks as overflow
 (the spare base had 2). L1 is the layout with T2e's settings, with the
 flow's figures, and S17 the level's whole sign-off on it, whose layout
-equals L1's by checksum.
+equals L1's by checksum. U1 is the level's bench in run S17.
 
