@@ -385,7 +385,7 @@ signoff: prerequisites
 	$(MAKE) eco views dose-max-synth dose-max-eco dose-max-views
 	$(MAKE) grade-eco grade-views
 	$(MAKE) spare-eco metal-synth metal-eco metal-views
-	$(MAKE) mbist-eco
+	$(MAKE) mbist-eco mbist-views
 	status=0; \
 	$(call signoff-level,gbr,$(SIGNOFF_SUMMARY)) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -404,6 +404,8 @@ signoff: prerequisites
 	$(MAKE) metal-handoff || status=1; \
 	$(call signoff-level,gbr_165_mbist,$(MBIST_BUILD)/signoff_summary.txt) || status=1; \
 	$(MAKE) mbist-own-checks || status=1; \
+	$(MAKE) mbist-view-timing || status=1; \
+	$(MAKE) mbist-handoff || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -140,3 +140,29 @@ fails = "bench"
 patch = "eco/mbist/faults/single_background.patch"
 build = "make mbist-source"
 fails = "bench"
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# The LEF and timing models of the level in views/gbr_165_mbist/ are copies
+# of a build (make mbist-release-views), compared with each new one
+[[rebuilt]]
+committed = "views/gbr_165_mbist/gbr.lef"
+built     = "build/gbr_165_mbist/views/gbr.lef"
+
+[[rebuilt]]
+committed = "views/gbr_165_mbist/gbr_slow.lib"
+built     = "build/gbr_165_mbist/views/gbr_slow.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_mbist/gbr_fast.lib"
+built     = "build/gbr_165_mbist/views/gbr_fast.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_mbist/gbr_shift_slow.lib"
+built     = "build/gbr_165_mbist/views/gbr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/gbr_165_mbist/gbr_shift_fast.lib"
+built     = "build/gbr_165_mbist/views/gbr_shift_fast.lib"
