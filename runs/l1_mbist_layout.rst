@@ -168,6 +168,9 @@ in direction, layer and every rectangle.
 Not done
 ========
 
-The level's views are not committed, have no manifest and are not yet
-named under ``[[rebuilt]]`` in its configuration. The released levels'
-views, sign-off and release runs were not repeated.
+The LEF and four timing models were committed afterwards in
+views/gbr_165_mbist/ (``make mbist-release-views``, commit bc77a72) under
+the level's ``[[rebuilt]]``, whose check passed on this build (5 of 5). The
+views have no manifest yet, since the level's hand-off needs the summary of
+a ``make signoff`` run. The released levels' views, sign-off and release
+runs were not repeated.
