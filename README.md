@@ -27,9 +27,11 @@ macro's test port, started and read through the register port at 0x10 to
 0x12, `ID` version 0x04) as level `gbr_165_mbist`, laid out afresh in the
 frozen outline with release 1.3's pins. The level's layout passed its whole
 sign-off (run S17, SIGNOFF PASS with 31 checks, setup +0.418 ns, hold
-+0.065 ns) and every own check, and a test takes 17,926 `clk` cycles. Its
-views, its integration notes and the release runs of all six levels are
-not yet made (runs/l1_mbist_layout.rst, specification section 14).
++0.065 ns) and every own check, and a test takes 17,926 `clk` cycles. Its LEF
+and timing models are committed in views/gbr_165_mbist/ and pass the view
+timing check, while its manifest, its integration notes and the clean and
+release runs of all six levels are not yet made (runs/l1_mbist_layout.rst,
+specification section 14).
 doc/images/gbr_165_mbist.png shows its layout with the sequencer and the
 three collars highlighted (run S17's layout, `make mbist-picture`).
 
