@@ -62,10 +62,15 @@ Survivor   Seed  Number  Options  Verdict
 Survivor 13 stays listed at variants B and B*, as in W3.
 
 The whole list was not finished in this session. When the session's work
-was landed, 26 of its 48 lines had verdicts: 13 proved (survivors 9, 10,
-13 and 14 at A, 52 at A and C, and the seven of B above) and 13 undecided
-after their budget or with no difference in 80 steps (survivors 1, 2, 3,
-5, 16, 19, 26, 27, 29, 31 and 33 at A, and 13 at B), each as in records
-W2 and W3. The other 22 lines were still running or waiting, so ``make
-mutant-proofs`` has given no overall result yet; with its undecided lines
-it fails by design, as in W2.
+was landed, 37 of its 48 lines had verdicts, each as in records W2 and W3:
+
+* proved: survivors 9, 10, 13, 14, 47, 52, 53 and 56 at A, the seven of B
+  above, and 47, 52, 53 and 56 at C;
+* undecided after the budget or with no difference in 80 steps: survivors
+  1, 2, 3, 4, 5, 16, 19, 26, 27, 29, 31, 32 (two lines), 33, 36, 40 and 49
+  at A, and 13 at B.
+
+The other 11 lines (9, 10, 13, 14, 17, 18, 43, 49 and 57 at C, and 43 and
+57 at A) were still running or waiting, so ``make mutant-proofs`` has given
+no overall result yet. With its undecided lines it fails by design, as in
+W2.
