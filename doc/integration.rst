@@ -376,3 +376,77 @@ and SPEF handed off for releases 1.0 and 1.1 are those of their manifests;
 a rebuild is checked against the manifest by checksum, and where it differs
 only in those files, its sign-off stands for the same design. The grade and
 both levels of release 1.3 route on one thread, which repeated in every run.
+
+14 Release 1.5: memory test
+===========================
+
+Release 1.5 is level ``gbr_165_mbist``: release 1.3's function with a
+memory built-in self-test of the six SRAMs and ``ID`` version 0x04
+(interface specification, section 5.4; specification, section 14). It is a
+drop-in at the footprint: the LEF's outline and all 209 pins equal release
+1.3's in direction, layer and every rectangle, and the register map, cycle
+behaviour and port protocol are release 1.3's with addresses 0x10 to 0x12
+added. Its views are built by ``make mbist-views`` into
+build/gbr_165_mbist/views/, and its LEF and four timing models are
+committed in views/gbr_165_mbist/. The figures of this section are those
+of the level's sign-off, run S17, and release 1.5 is not yet released.
+
+14.1 Running the test
+---------------------
+
+The chip runs the test through the register port, with ``clk`` at its
+functional frequency, as below.
+
+1. Wait until no strip runs (``STATUS.BUSY`` low). Beats may wait at the
+   source stream. Write 1 to ``MBIST_CTRL``.
+2. Read ``MBIST_STATUS``. ``REFUSED`` set means the start was not taken
+   (a strip was running or finishing its last write): start again later.
+3. Poll ``MBIST_STATUS`` until ``DONE`` is set. The test takes 17,926
+   ``clk`` cycles, 108.6 us at 165 MHz, so a first poll after 110 us ends
+   it. ``s_axis_tready`` stays low meanwhile, and no dose is sent.
+4. ``FAIL`` low means every macro passed. Otherwise bits 13:8 name the
+   failing macros, and ``MBIST_FAIL`` the first failing read (macro,
+   address, March element and background).
+5. Start strips as usual. The SRAMs' contents are undefined after the
+   test, and a strip never reads a row that it has not written.
+
+A core reset (``rst_n``) ends a test at once and clears its results. Its
+minimum length stays 120 ns: the test ports' select falls at the second
+``clk`` edge of the reset, inside it. A reset of the register port alone
+(``cfg_rst_n``) leaves the test running, and its results can be read once
+the port runs again. ``test_mode`` high holds the test ports deselected, so
+scan patterns never use them.
+
+14.2 Power and what is not tested
+---------------------------------
+
+In a test all six SRAMs operate in every cycle. At the typical corner the
+test draws 15.1 mW in the standard cells and 49.9 mW in the SRAMs, 65.1 mW
+in all, against 60.9 and 45.0 mW (105.9 mW) in the workload, and the
+static drop with the test's activity is at most 0.17% of the supply at
+bumps every 150 um, against 0.18% with the workload's. The idle power is
+8.3% of full load, as in release 1.3.
+
+The test reaches each macro through its test port, which bypasses the
+functional address, data, mask and write pins, and it does not exercise
+the read registers' paths to the lanes. The chip's production test must
+cover those with functional or scan patterns, as before this release.
+
+14.3 Clocks
+-----------
+
+The level has a clock tree of its own, so the mean arrival at the port
+registers moves from release 1.3's, and the chip balances to the figures
+below (sign-off of run S17), not to release 1.3's.
+
+==============  ============  ============  ============
+Clock           Slow (ns)     Typical (ns)  Fast (ns)
+==============  ============  ============  ============
+``clk``         2.386         1.534         1.065
+``cfg_clk``     0.465         0.301         0.209
+==============  ============  ============  ============
+
+The port registers of ``clk`` lie within 0.367 ns of the mean arrival at
+the slow corner, and the latest leaf register is at 2.481 ns. The models
+time the inputs of a gate one by one, as release 1.3's do, and all 1,536
+of their figures are within 10 ps of the level's own sign-off.
