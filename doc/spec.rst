@@ -307,9 +307,9 @@ the strip, and each lane's edges x0 and x1. A lane accumulates only in its
 own pass. At the end of a beat the dose stage takes every lane's
 accumulator, with the unused lanes of the strip's last beat at 0.
 
-A strip that waits for its first row, with ``m_dose_stop`` low, sends its
-first beat 14 ``clk`` cycles after the cycle in which the row's last beat is
-taken.
+A strip that waits for its first row, with ``m_dose_stop`` low, loads its
+first beat into ``m_dose_data`` on the 14th ``clk`` edge after the edge that
+takes the row's last beat.
 
 4.4 Advance and stall
 ---------------------
