@@ -182,7 +182,10 @@ Address  Name              Type  Contents
 0x00     ``ID``            RO    bits 31:16 = 0x4742, bits 11:8 = ``LANES``, bits 7:0 = 0x04
 0x01     ``CTRL``          WO    bit 0 ``START``, bit 1 ``CLEAR``; reads 0
 0x02     ``STATUS``        RO    see section 5.3
-0x03     ``PROGRESS``      RO    bits 15:0 output lines finished, bits 31:16 source rows written
+0x03     ``PROGRESS``      RO    counts of the last accepted strip since its start, kept
+                                 until the next accepted start (0 after ``rst_n``):
+                                 bits 15:0 output lines whose last read has been issued,
+                                 bits 31:16 source rows written
 0x04     ``X0``            RW    x of the footprint's left edge at pixel 0 of line 0
 0x05     ``Y0``            RW    y of the footprint's top edge at pixel 0 of line 0
 0x06     ``DXDI``          RW    x step from one output pixel to the next
