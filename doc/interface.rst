@@ -156,8 +156,9 @@ The receiver's FIFO must take every beat that is sent, and allows four.
 
 An access is a four-phase handshake on ``cfg_clk``:
 
-1. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then
-   raises ``cfg_req``. They must stay stable while ``cfg_req`` is high.
+1. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``. They may change in the cycle in which ``cfg_req`` rises, and
+   must stay stable while it is high.
 2. The block performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the cycle in which
    ``cfg_ack`` rises until ``cfg_req`` falls. For a write its value has no
