@@ -167,9 +167,12 @@ An access is a four-phase handshake on ``cfg_clk``:
 4. The block lowers ``cfg_ack``. The next access may begin with ``cfg_req``
    rising in any later cycle.
 
-An access takes about six ``cfg_clk`` cycles from request to acknowledge and
-about six more from request low to acknowledge low. Each access is performed
-exactly once in the ``clk`` domain, except as section 7 states for resets.
+Counting the first rising edge of ``cfg_clk`` with ``cfg_req`` high as
+edge 1, ``cfg_ack`` rises at edge 5, 6 or 7 at the specified clocks (``clk``
+period 6.06 to 7.27 ns, ``cfg_clk`` 20 ns), up to 24 ``clk`` cycles later for
+a write of ``CTRL.START``, and falls at edge 2 counted likewise from the first
+edge with ``cfg_req`` low. Each access is performed exactly once in the
+``clk`` domain, except as section 7 states for resets.
 
 5.2 Register map
 ----------------
