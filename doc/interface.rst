@@ -381,7 +381,7 @@ states what each reset does alone.
 ===============  ===================================================================================================================
 Reset            Effect
 ===============  ===================================================================================================================
-``rst_n``        Every ``clk`` register with a reset returns to it. A running memory test ends, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, and the SRAMs' contents are undefined. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. The source must be reset with ``rst_n``, or send no further beat of a strip that the reset ended, because a ``tuser`` beat of that strip would be held for the next start. ``s_axis_tready`` and ``m_dose_valid`` are low from the assertion until two ``clk`` edges after the release. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
+``rst_n``        Every ``clk`` register with a reset returns to it. A running memory test ends, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, and the SRAMs' contents are undefined. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. The source must be reset with ``rst_n``, or send no further beat of a strip that the reset ended, because a ``tuser`` beat of that strip would be held for the next start. ``s_axis_tready`` is low from the assertion and rises on the third ``clk`` edge after the release. ``m_dose_valid`` is low from the assertion. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
 ``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running, a running memory test included, and its results can be read once the port is running again. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake. ``cfg_req`` must be low while ``cfg_rst_n`` is low, because a request still high after the release is taken as a new access.
 ===============  ===================================================================================================================
 
