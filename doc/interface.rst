@@ -36,7 +36,7 @@ The ports are listed below for ``LANES`` = 5, the block's setting.
 =================  ===  =====  ========  =====  ==============================================
 Port               Dir  Width  Clock     Edge   Function
 =================  ===  =====  ========  =====  ==============================================
-``clk``            in   1      --        south  Core clock, 137.5 MHz
+``clk``            in   1      --        south  Core clock, 137.5 MHz (releases 1.0 and 1.1) or 165 MHz (1.2 on)
 ``rst_n``          in   1      --        south  Core reset, active low
 ``cfg_clk``        in   1      --        south  Register-port clock, 50 MHz, asynchronous to ``clk``
 ``cfg_rst_n``      in   1      --        south  Register-port reset, active low

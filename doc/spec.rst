@@ -22,10 +22,15 @@ at 50 MHz, asynchronous to ``clk``. Ports, protocols and registers are given
 in the interface specification. This document gives the arithmetic, the
 architecture, the floorplan, the clocks and the resets.
 
-This document describes release 1.1. Release 1.0 lacks the dose ceiling of
-section 3.6 and ``ID`` version 0x02. Release 1.1 adds them to the released
-1.0 layout as a functional ECO, which section 11 describes. Every other
-section holds for both releases.
+This document covers releases 1.0 to 1.5. Sections 1 to 10 describe the
+design of release 1.1. Release 1.0 lacks the dose ceiling of section 3.6 and
+``ID`` version 0x02, and release 1.1 adds them to the released 1.0 layout as
+a functional ECO, which section 11 describes. Each later section adds one
+release: section 12 the 165 MHz grade of release 1.2, section 13 the spare
+cells and metal-only change of release 1.3, and section 14 the memory test
+of release 1.5. Release 1.4 changes only the testbench, so its design is
+that of release 1.3. Each release keeps the design of the one before it
+except where its section states otherwise.
 
 2 Targets
 =========
