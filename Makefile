@@ -648,6 +648,13 @@ IDLE_POWER_LIMIT_PCT ?= 15
 IDLE_POWER_FULL      ?= full
 IDLE_POWER_IDLE      ?= idle
 
+# The idle ratio is judged at the slow corner, where every target stands:
+# slow libraries and the slow corner's extraction of the layout, as its
+# views take it. A layout without a SPEF is estimated from placement.
+IDLE_POWER_CORNER     = slow
+IDLE_POWER_LIB_FILES  = $(SLOW_LIB_FILES)
+IDLE_POWER_SPEF       = $(if $(LAYOUT_SPEF),$(POWER_BUILD)/parasitics/gbr_slow.spef)
+
 .PHONY: insertion-delay idle-power
 
 insertion-delay: $(SRAM_VIEWS)
@@ -665,10 +672,16 @@ $(POWER_BUILD)/netlists/%.v: $(POWER_BUILD)/always
 
 .PHONY: $(POWER_BUILD)/always
 
-idle-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(SRAM_VIEWS)
-	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' \
-	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --design $(LEVEL_DESIGN) \
-	  --full-window $(IDLE_POWER_FULL) --idle-window $(IDLE_POWER_IDLE) --limit-pct $(IDLE_POWER_LIMIT_PCT) \
+$(POWER_BUILD)/parasitics/gbr_slow.spef: $(POWER_BUILD)/always flow/extract.tcl flow/corner_parasitics.tcl
+	mkdir -p $(@D)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" DEF_FILE=$(LAYOUT_DEF) SPEF_PREFIX=$(@D)/gbr \
+	  $(TIMER) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
+idle-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(IDLE_POWER_SPEF) $(SRAM_VIEWS)
+	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(IDLE_POWER_SPEF)' \
+	  --lef $(LAYOUT_LEFS) --lib $(IDLE_POWER_LIB_FILES) --corner $(IDLE_POWER_CORNER) --sdc $(FUNC_SDC) \
+	  --rc $(LAYOUT_RC) --design $(LEVEL_DESIGN) --full-window $(IDLE_POWER_FULL) --idle-window $(IDLE_POWER_IDLE) \
+	  --limit-pct $(IDLE_POWER_LIMIT_PCT) \
 	  --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/idle_power
 
 # The block's own static drop when the chip feeds it from a bump grid, on
@@ -694,8 +707,9 @@ TEST_POWER_WINDOW ?= mbist
 
 test-power: $(filter $(POWER_BUILD)/netlists/%,$(LAYOUT_NETLIST)) $(SRAM_VIEWS)
 	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT_NETLIST) --def $(LAYOUT_DEF) --spef '$(LAYOUT_SPEF)' \
-	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) --design $(LEVEL_DESIGN) \
-	  --test $(TEST_POWER_RUN) --full-window $(TEST_POWER_WINDOW) --idle-window $(TEST_POWER_WINDOW)_idle \
+	  --lef $(LAYOUT_LEFS) --lib $(POWER_LIB_FILES) --corner typical --sdc $(FUNC_SDC) --rc $(LAYOUT_RC) \
+	  --design $(LEVEL_DESIGN) --test $(TEST_POWER_RUN) --full-window $(TEST_POWER_WINDOW) \
+	  --idle-window $(TEST_POWER_WINDOW)_idle \
 	  --report-only --simulator '$(SIM_RUN)' --timer '$(TIMER)' --work $(POWER_BUILD)/test_power
 
 test-ir: $(SRAM_VIEWS)

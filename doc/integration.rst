@@ -310,8 +310,9 @@ formula, five doses a beat, 165 MHz).
 
 The figures of the grade in sections 1 to 10 that differ from release
 1.1's are collected in the README's target table: setup and hold slack,
-insertion delay (2.511 ns at the latest leaf), idle ratio (6.9%), cells and
-power. Sections 3, 6, 7, 8 and 9 hold for the grade unchanged, except that
+insertion delay (2.511 ns at the latest leaf), idle ratio (6.8% at the slow
+corner, run I1), cells and power. Sections 3, 6, 7, 8 and 9 hold for the
+grade unchanged, except that
 its scan chains hold 548 to 549 flops each on ``clk`` as in release 1.1 but
 in the grade's own order (build/gbr_165/flow/results/scan_chains.txt).
 

@@ -654,7 +654,8 @@ Four-state              The RTL from an unknown state through both resets: no co
 Insertion delay         Clock latency at every leaf register of the routed layout, at most
                         2.7 ns at the slow corner
 Idle power              Standard-cell power of the idle window over that of the full-load
-                        window of the ``workload`` run, at most 15%
+                        window of the ``workload`` run, at most 15%, with the slow corner's
+                        libraries and extracted parasitics
 View timing             The hand-off timing models of both modes at both corners, read at a
                         top with the port budgets, against the sign-off figures of each
                         budgeted port moved to the clock pin, within 10 ps and, at an

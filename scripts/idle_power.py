@@ -144,7 +144,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", default="", help="empty: parasitics estimated from placement")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="typical corner views")
+    parser.add_argument("--lib", nargs="+", required=True, help="views of the corner")
+    parser.add_argument("--corner", required=True, help="name of the corner of the views and parasitics")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rc", required=True, help="layer RC of the placement estimate")
     parser.add_argument("--design", required=True)
@@ -248,7 +249,7 @@ def main():
     source = f"SPEF {spef}" if parasitics[1] == "spef" else "estimated from placement, no SPEF given"
     clocks = "propagated clocks" if int(tree[1]) else "ideal clocks (no tree)"
     print(f"Standard-cell power of the {args.test} run of {args.netlist}")
-    print(f"Typical corner, layout {args.def_file}, parasitics {source}, {clocks}")
+    print(f"Corner {args.corner}, layout {args.def_file}, parasitics {source}, {clocks}")
     print()
     print(f"{'Window':<8}{'From ns':>9}{'To ns':>9}{'Internal':>10}{'Switching':>11}{'Leakage':>10}"
           f"{'Cells':>9}{'Clock':>9}{'Clock %':>9}{'Macros':>9}{'Pins annotated':>17}")
@@ -268,11 +269,12 @@ def main():
     if args.report_only:
         macros = power[args.full_window]["Macro"]["total"]
         print(f"POWER REPORT PASS: {args.full_window} {full:.3f} mW of cells and {macros:.3f} mW of macros, "
-              f"{full + macros:.3f} mW in all; {args.idle_window} {idle:.3f} mW of cells, {Path(args.netlist).name}")
+              f"{full + macros:.3f} mW in all; {args.idle_window} {idle:.3f} mW of cells, {args.corner} corner, "
+              f"{Path(args.netlist).name}")
         return
     ratio = 100 * idle / full
     summary = (f"idle {idle:.3f} mW is {ratio:.1f}% of full load {full:.3f} mW, limit {args.limit_pct:g}%, "
-               f"{Path(args.netlist).name}")
+               f"{args.corner} corner, {Path(args.netlist).name}")
     if ratio > args.limit_pct:
         print(f"IDLE POWER FAIL: {summary}")
         sys.exit(1)

@@ -2,7 +2,7 @@
 # idle_power.tcl    Power of each window of the workload run
 # ----------------------------------------------------------------------------
 
-# Design and typical corner
+# Design and its corner
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }

@@ -90,7 +90,7 @@ checksum, unless a project check is named. They are at the slow corner (1.08 V,
 | Port budgets | 3.3 / 2.9 / 10 ns outside | met; port registers within 0.347 ns of the mean arrival | S15 |
 | Clock insertion delay | 2.7 ns | 2.506 ns at the latest leaf register, 2.350 ns mean (`make metal-own-checks`) | S15 |
 | Static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS fed at the pins; 0.23% / 0.20% from a 150 um bump grid | S15 |
-| Idle / full-load power | 15% | 8.3%: 4.99 mW idle, 60.04 mW full load, standard cells at typical, `workload` at 6.06 ns | S15 |
+| Idle / full-load power | 15% | 8.1%: 4.02 mW idle, 49.34 mW full load, standard cells, `workload` at 6.06 ns (8.3% at typical, 4.99 / 60.04 mW, S15) | I1 |
 | Throughput | 97% of the formula | 99% (`workload` run at 6.06 ns) | S15 |
 | Skid after stop | 4 beats | 2 beats | S15 |
 | Cells | 62,000 | 32,685 logic cells, 41,139 placed, 645 of them spares | S15 |
