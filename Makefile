@@ -34,7 +34,7 @@ check: prerequisites
 	$(MAKE) model-tests bench dose-max-bench place equivalence early dose-max-early check-floorplan \
 	  grade-bench grade-early grade-check-floorplan \
 	  spare-bench metal-bench spare-early spare-check-floorplan spare-check-placed \
-	  mbist-bench mbist-early mbist-check-floorplan
+	  mbist-bench mbist-early mbist-check-floorplan mbist-reset-decisions
 
 # Commands, Python packages and kit files that the build needs, checked
 # before the first stage so that a long build does not stop halfway
@@ -1094,6 +1094,18 @@ MBIST_CHECKS = FINAL_RTL_FILES="$(MBIST_RTL)" LEVEL_DESIGN=designs/gbr_165_mbist
 MBIST_SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --list $(MBIST_FLOW)/results/spare_cells.txt \
   --chains $(MBIST_FLOW)/results/scan_chains.txt --distance-um $(SPARE_DISTANCE_UM)
 
+# Every signal that an asynchronous reset clears and that the other clock's
+# flops use must decide one flop at a time, in any state of the design
+RESET_DECISION_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+.PHONY: mbist-reset-decisions
+
+mbist-reset-decisions: mbist-source
+	$(PYTHON) scripts/check_reset_decisions.py --top gbr --files $(MBIST_RTL) \
+	  --clock clk:rst_n --clock cfg_clk:cfg_rst_n $(addprefix --liberty ,$(RESET_DECISION_LIBS)) \
+	  --work $(MBIST_BUILD)/reset_decisions
+
 .PHONY: mbist-own-checks mbist-spare-check
 
 mbist-spare-check:
@@ -1105,6 +1117,7 @@ mbist-own-checks: mbist-source
 	$(MBIST_MAKE) test-power $(MBIST_CHECKS) && $(MBIST_MAKE) test-ir $(MBIST_CHECKS) || status=1; \
 	$(MBIST_MAKE) check-floorplan FLOORPLAN_DEF=$(MBIST_RESULTS)/6_final.def || status=1; \
 	$(MBIST_MAKE) mbist-spare-check || status=1; \
+	$(MAKE) mbist-reset-decisions || status=1; \
 	exit $$status
 
 

@@ -268,6 +268,20 @@ of the doses.
 - An offset in the stored running counts cannot be seen at the outputs,
   because the lanes use only their differences.
 - The SRAMs have no test access of their own (section 8).
+- In releases 1.0 to 1.4 a strip whose footprints read no source row takes
+  the first ``tuser`` beat that arrives while it runs as its own row 0. If
+  the next strip's rows arrive then, the first strip writes them and the
+  next one waits for a ``tuser`` beat that has already been sent, until
+  ``rst_n``. A driver of those releases must not start such a strip, or
+  must hold the next strip's rows until it has finished. Release 1.5 mends
+  this (section 14).
+- In releases 1.0 to 1.4, ``rst_n`` falling within about a gate delay of a
+  ``cfg_clk`` edge at which the register port answers an access can leave
+  the port's state split between its old and new values. The access can
+  then be performed twice or its acknowledge be taken by the next access,
+  so a write after the reset may be lost. A chip that asserts ``rst_n``
+  only while no access is in flight avoids it. Release 1.5 mends this
+  (section 14).
 
 11 165 MHz grade
 ================
@@ -391,6 +405,13 @@ added. Its views are built by ``make mbist-views`` into
 build/gbr_165_mbist/views/, and its LEF and four timing models are
 committed in views/gbr_165_mbist/. The figures of this section are those
 of the level's sign-off, run S17, and release 1.5 is not yet released.
+
+Release 1.5 also mends two faults of the function that releases 1.0 to 1.4
+carry (section 10). A strip that takes no source rows, by the rule of the
+interface specification (section 3.2), takes no beat, and the source sends
+it none. The register port's states are encoded so that ``rst_n`` falling
+at any instant leaves every access either complete or performed after the
+release (specification, section 14.9).
 
 14.1 Running the test
 ---------------------

@@ -82,28 +82,51 @@ not checked.
 3.2 Which beats are written
 ---------------------------
 
-Each accepted beat is either written into the band buffer or discarded. The
-rules are given in the table below, by the state of the block.
+Each accepted beat is either written into the band buffer or discarded.
+Whether a strip takes source rows at all is decided at its start. It takes
+rows when the extent of its footprints meets source rows 0 to
+``SRC_ROWS`` − 1, that is when
 
-===============================================  ============================  ===================================
-State                                            Beat without ``tuser``        Beat with ``tuser``
-===============================================  ============================  ===================================
-No strip running                                 discarded                     held until a start is accepted
-Strip running, its row 0 not yet begun           discarded                     begins row 0
-Strip running, row n < ``SRC_ROWS`` expected     written when n < low mark+64  held until the strip finishes
-Strip running, ``SRC_ROWS`` rows received        discarded                     held until the strip finishes
-===============================================  ============================  ===================================
+.. code-block:: text
+
+   (Ymax >>> 12) + FH > 0   and   (Ymin >>> 12) < 16 * SRC_ROWS
+
+   Ymin = Y0 + 1023 * min(DYDI, 0)
+   Ymax = Y0 + (LINES - 1) * DYDJ + 1023 * max(DYDI, 0)
+
+where Ymin and Ymax are the least and greatest top edge of the strip's
+footprints (the sums of start check 7 in section 5.3), and >>> is an
+arithmetic shift. Every strip that reads a source row takes rows. A strip
+can take rows and read none, for example when only a pixel that is no
+pass's middle lane reaches row 0. The rules for each beat are given in the
+table below, by the state of the block.
+
+=========================================================  ============================  ===================================
+State                                                      Beat without ``tuser``        Beat with ``tuser``
+=========================================================  ============================  ===================================
+No strip running, or a strip that takes no rows running    discarded                     held until a start is accepted
+Strip that takes rows running, its row 0 not yet begun     discarded                     begins row 0
+Strip running, row n < ``SRC_ROWS`` expected               written when n < low mark+64  held until the strip finishes
+Strip running, ``SRC_ROWS`` rows received                  discarded                     held until the strip finishes
+=========================================================  ============================  ===================================
 
 A strip's row 0 is therefore always the row that begins with
-``s_axis_tuser``. A strip whose footprints read no source row finishes
-without taking a beat, and the next strip's row 0 again begins with its own
-``s_axis_tuser`` beat. Discarded beats are taken at one a cycle, so
-``s_axis_tready`` stays high while the source sends beats that are
-discarded. Rows left over from an earlier strip, or rows that follow a
-core reset in mid-strip, are discarded until the next ``tuser`` beat. A row
-that the band buffer has no room for waits at the input, with
+``s_axis_tuser``. The source sends a strip that takes rows at least the
+rows that it reads, beginning with the ``tuser`` beat, and such a strip
+finishes only once its row 0 has been written, even if none of its
+footprints reads a row. The source sends no row for a strip that takes no
+rows, and the next strip's ``tuser`` beat may follow at once: it waits at
+the input until the next start is accepted. Discarded beats are taken at
+one a cycle, so ``s_axis_tready`` stays high while the source sends beats
+that are discarded. Rows left over from an earlier strip, or rows that
+follow a core reset in mid-strip, are discarded until the next ``tuser``
+beat. A row that the band buffer has no room for waits at the input, with
 ``s_axis_tready`` low, until the generator releases the rows of the current
 line (section 3.5 of the design specification).
+
+These rules hold from release 1.5. In releases 1.0 to 1.4 every strip takes
+rows, so a strip that reads none takes the first ``tuser`` beat that
+arrives while it runs as its own row 0 (integration notes, section 10).
 
 3.3 Input buffer and ready
 --------------------------
@@ -359,7 +382,7 @@ Configuration write while ``BUSY``              Not performed. ``WRITE_REFUSED``
 ``STATUS`` or ``PROGRESS`` read while changing  Returns the value of one ``clk`` cycle inside the access.
 Start while a strip runs                        Refused with code 1. The host starts the next strip after ``DONE``.
 Stop during a writer hold                       Both stall the read pipeline. The order in which they end is free, and each beat is sent once.
-``tuser`` beat while a strip runs               Held at the input until the strip finishes and the next start is accepted.
+``tuser`` beat while a strip runs               Begins row 0 if the strip takes rows and its row 0 has not begun (section 3.2). Otherwise held at the input until the strip finishes and the next start is accepted.
 ``MBIST_CTRL.START`` while a strip runs         Refused: ``MBIST_STATUS.REFUSED`` is set, nothing else changes. The same holds in the two cycles after a strip ends while the band writer's last group is still being written.
 ``MBIST_CTRL.START`` while the test runs        Refused: ``MBIST_STATUS.REFUSED`` is set, and the test goes on with its results.
 ``CTRL.START`` while the test runs              Refused with code 1. ``STATUS.BUSY`` stays low.
@@ -381,7 +404,7 @@ states what each reset does alone.
 ===============  ===================================================================================================================
 Reset            Effect
 ===============  ===================================================================================================================
-``rst_n``        Every ``clk`` register with a reset returns to it. A running memory test ends, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, and the SRAMs' contents are undefined. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. The source must be reset with ``rst_n``, or send no further beat of a strip that the reset ended, because a ``tuser`` beat of that strip would be held for the next start. ``s_axis_tready`` is low from the assertion and rises on the third ``clk`` edge after the release. ``m_dose_valid`` is low from the assertion. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once.
+``rst_n``        Every ``clk`` register with a reset returns to it. A running memory test ends, ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, and the SRAMs' contents are undefined. A running strip ends without ``DONE``, the configuration returns to 0 and ``DOSE_MAX`` to 0xFF, so the host must write ``DOSE_MAX`` again before the next start, the band buffer's contents are lost, and beats in the input buffer are dropped. The source must be reset with ``rst_n``, or send no further beat of a strip that the reset ended, because a ``tuser`` beat of that strip would be held for the next start. ``s_axis_tready`` is low from the assertion and rises on the third ``clk`` edge after the release. ``m_dose_valid`` is low from the assertion. A register-port access whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed after the release, so a write lands in the reset register file and a read returns a value from after the reset. An access whose ``cfg_ack`` has risen is complete and is not repeated, and ``cfg_ack`` stays high until ``cfg_req`` falls. ``cfg_ack`` never rises while ``rst_n`` is low, because the register port sees the core reset through a reset synchronizer of its own that ``rst_n`` clears at once. From release 1.5 these rules hold whatever the instant at which ``rst_n`` falls, also next to a ``cfg_clk`` edge (design specification, section 14.9).
 ``cfg_rst_n``    The register port returns to idle and ``cfg_ack`` falls. The core keeps running, a running memory test included, and its results can be read once the port is running again. An access in flight is performed once or not at all (the order is free), and a performed write carries the host's data, since the port's holding registers have no reset. The port takes a new request only once the core side has finished the interrupted handshake. ``cfg_req`` must be low while ``cfg_rst_n`` is low, because a request still high after the release is taken as a new access.
 ===============  ===================================================================================================================
 

@@ -185,7 +185,9 @@ ceil(1008 / 16) + 1 = 64 rows. So every row that lines j and j + 1 read is
 below low(j) + 64, the writer can always write the next row that the
 generator waits for, and the generator releases rows line by line. Since
 ``DYDJ`` ≥ 0, low(j + 1) ≥ low(j). The source must send at least the rows
-that the strip reads before the next strip's ``tuser`` beat.
+that the strip reads before the next strip's ``tuser`` beat. From release
+1.5 a strip that takes no rows (interface specification, section 3.2) is
+sent no row at all (section 14.9).
 
 3.6 Dose
 --------
@@ -339,8 +341,10 @@ sampled, and two after the cycle in which it rises.
 The writer's sequencer has four states. It waits for a start (``IDLE``),
 discards beats until the strip's ``tuser`` beat (``FIRST``), writes rows
 (``ROWS``), and discards the rows beyond ``SRC_ROWS`` until the strip
-finishes (``DRAIN``). The walk is a cycle of neighbours, left early only when
-a strip finishes before its rows have all arrived.
+finishes (``DRAIN``). From release 1.5 the start of a strip that takes no
+rows leaves it in ``IDLE`` (section 14.9). The walk is a cycle of
+neighbours, left early only when a strip finishes before its rows have all
+arrived.
 
 The state is encoded in Gray code: ``IDLE`` = 00, ``FIRST`` = 01,
 ``ROWS`` = 11, ``DRAIN`` = 10. Every hop of the normal walk then flips one
@@ -367,7 +371,8 @@ loads the read data into its own holding register without reset, and raises
 an acknowledge level. The ``cfg_clk`` side synchronizes it and raises
 ``cfg_ack`` with the read data, but only while a synchronized copy of the
 core's running status is high. The request and acknowledge levels then fall
-in the same order.
+in the same order. Release 1.5 encodes the ``cfg_clk`` side's states so
+that a core reset at any instant cannot split them (section 14.9).
 
 4.7 Size and lane count
 -----------------------
@@ -1257,10 +1262,11 @@ The table below gives the level's sources and build.
 ==================  ===============================================================================
 Item                Decision
 ==================  ===============================================================================
-Function            rtl/ with both dose ceiling patches, the flag's design patch and
-                    eco/mbist/1_design.patch, applied to a copy in build/gbr_165_mbist/source
-Bench               release 1.3's patched bench with eco/mbist/2_bench.patch, and the level's own
-                    macro models (section 14.7)
+Function            rtl/ with both dose ceiling patches, the flag's design patch,
+                    eco/mbist/1_design.patch and the mends of section 14.9
+                    (eco/mbist/3_mend_design.patch), applied to a copy in build/gbr_165_mbist/source
+Bench               release 1.3's patched bench with eco/mbist/2_bench.patch and
+                    eco/mbist/4_mend_bench.patch, and the level's own macro models (section 14.7)
 Build               a fresh synthesis of the copy at 6.06 ns and the spare base's flow (floorplan,
                     grid, spare islands, tree, route, ECO) in build/gbr_165_mbist, with settings
                     that include the spare base's
@@ -1587,3 +1593,100 @@ the standard cells and 49.9 mW in the six SRAMs at the typical corner,
 against 60.9 and 45.0 mW in the workload, and the static drop with its
 activity is at most 0.17% at bumps every 150 um, against 0.18% with the
 workload's (run S17).
+
+14.9 Strips that take no rows and the core reset at the register port
+----------------------------------------------------------------------
+
+Release 1.5 carries two mends of the function, in eco/mbist/3_mend_design.patch,
+which its copy applies after the memory test's patches. Releases 1.0 to 1.4
+keep the frozen RTL without them.
+
+*Strips that take no rows.* At the end of the start checks the register
+file decides from the sums of check 7 whether the strip takes rows
+(interface specification, section 3.2), and keeps the answer for the
+strip. The comparison needs one adder beside check 7's, since
+(Ymax >>> 12) + FH > 0 is Ymax + 4096·FH ≥ 4096 and
+(Ymin >>> 12) < 16·``SRC_ROWS`` is Ymin < 65536·``SRC_ROWS``. Pass tops
+lie between Ymin and Ymax, so a strip that takes no rows reads none. At
+such a start the band writer stays in ``IDLE``, where it discards beats
+without ``tuser`` and takes no ``tuser`` beat, so the next strip's row 0
+waits at the input. A strip that takes rows but reads none would otherwise
+finish before its ``tuser`` beat arrives and leave its rows to the next
+strip, so the generator holds the strip's last pass until the strip's row 0
+has been written (``rows_written`` not 0), in the same way as it waits for
+a row that a pass reads. A strip that reads a row has written row 0 before
+its last pass, so the hold costs it nothing.
+
+*Core reset at the register port.* ``core_released``, the port's copy of
+the core reset, falls with ``rst_n`` at any instant, so a step of the port's
+sequencer that it decides must change one flip-flop alone. The states are
+encoded as in the table below. Bit 2 is the request level that the core
+synchronizes, and bit 3 is ``cfg_ack`` itself.
+
+=============  ======  ====================================================================
+State          Code    Meaning
+=============  ======  ====================================================================
+``WAIT``       0000    after a port reset, until the core runs and shows no acknowledge
+``IDLE``       0001    holding registers follow the pins
+``REQUEST``    0101    request level high, waiting for the acknowledge
+``ANSWER``     1101    ``cfg_ack`` high with the read data
+``LOST``       1001    ``cfg_ack`` high, request level low after a core reset
+``RELEASE``    0010    ``cfg_req`` low, waiting for the acknowledge to fall
+=============  ======  ====================================================================
+
+The three steps that ``core_released`` decides are ``WAIT`` to ``IDLE``
+(bit 0), ``REQUEST`` to ``ANSWER`` (bit 3) and ``ANSWER`` to ``LOST``
+(bit 2), and each flips one bit. The read data register loads on the
+synchronized acknowledge in ``REQUEST`` alone, so a load that a reset leaves
+unanswered is repeated when the access is performed again after the
+release. A reset close to a ``cfg_clk`` edge therefore gives the old state
+or the new one, and ``cfg_ack`` cannot rise while ``rst_n`` is low, since
+its own flip-flop samples ``core_released`` directly. The other signals that
+an asynchronous reset clears and that the other clock's flip-flops use
+(the request level, the core's acknowledge level and its running status)
+each enter a two-stage synchronizer, whose first stage is the only
+flip-flop that samples them. A structural check (section 14.7) proves that
+no state of the design lets two flip-flops depend on one such signal at
+once.
+
+The mends are tested as phases of two existing runs, added by
+eco/mbist/4_mend_bench.patch, so the run list stays as in section 14.7.
+The case generator marks each case that takes rows from the reference
+model's rule, the source sends no row for a case that takes none, and every
+finished strip's ``PROGRESS`` must show 0 rows written when it takes no
+rows and at least 1 when it takes rows. The phases are listed in the table
+below.
+
+============  ======================================================================
+Run           Phase
+============  ======================================================================
+``lines``     strips above (``OVER``, top edges 40 rows above row 0) and below
+              (``UNDR``) the source, each with the next strip's rows sent from the
+              cycle after its start is acknowledged and, in a second strip, before its
+              start: two beats taken and ``s_axis_tready`` low while it runs and after
+              it finishes, ``DONE`` with no row written, then the next strip with its
+              doses and ``PROGRESS``
+``edges``     both sides of each edge of the rule, with the two top edges one LSB
+              apart (``EAB0`` and ``EAB1`` at (Ymax >>> 12) + FH of 0 and 1, ``EBL0``
+              and ``EBL1`` at Ymin >>> 12 of 16·``SRC_ROWS`` and one less), each
+              followed by a checked strip
+``edges``     a strip that takes rows and reads none (``TAKE``), whose row 0 is sent
+              long after its beats could have gone: still ``BUSY`` without ``DONE``
+              and its last beat not sent, then the next strip on its own rows
+============  ======================================================================
+
+The ``OVER``, ``UNDR``, ``EAB0``, ``EBL0`` and ``TAKE`` phases fail on the
+frozen RTL. ``EAB1`` and ``EBL1`` pass there, since the frozen RTL takes
+rows for every strip, and they guard the new comparison only: each of the
+eight comparison and sequencing faults planted in copies of the mended RTL
+failed a phase. The register port's mend is checked by ``make
+mbist-reset-decisions`` (scripts/check_reset_decisions.py), which runs in
+the level's own checks and in ``make check``. It traces every flip-flop's
+clock and asynchronous reset to the pins, takes every flip-flop that one
+reset clears and whose output reaches, through logic alone, flip-flops of
+the other clock or of the other reset, and proves with a SAT solver, over
+all values of every flip-flop and pin, that no two of those flip-flops
+depend on it at once. It fails on the frozen port in ``REQUEST`` (state bit
+0, ``cfg_ack`` and the read data) and in ``ANSWER`` (state bits 2 and 1),
+and passes on the mended one. All states are allowed, so it can fail on a
+state that the design never reaches, and each source is taken alone.
