@@ -404,7 +404,8 @@ behaviour and port protocol are release 1.3's with addresses 0x10 to 0x12
 added. Its views are built by ``make mbist-views`` into
 build/gbr_165_mbist/views/, and its LEF and four timing models are
 committed in views/gbr_165_mbist/. The figures of this section are those
-of the level's sign-off, run S17, and release 1.5 is not yet released.
+of the level's layout with both mends below (run L2) and its sign-off, run
+S18, and release 1.5 is not yet released.
 
 Release 1.5 also mends two faults of the function that releases 1.0 to 1.4
 carry (section 10). A strip that takes no source rows, by the rule of the
@@ -443,11 +444,11 @@ scan patterns never use them.
 ---------------------------------
 
 In a test all six SRAMs operate in every cycle. At the typical corner the
-test draws 15.1 mW in the standard cells and 49.9 mW in the SRAMs, 65.1 mW
-in all, against 60.9 and 45.0 mW (105.9 mW) in the workload, and the
-static drop with the test's activity is at most 0.17% of the supply at
-bumps every 150 um, against 0.18% with the workload's. The idle power is
-8.3% of full load, as in release 1.3.
+test draws 13.7 mW in the standard cells and 49.9 mW in the SRAMs, 63.7 mW
+in all, against 106.1 mW in the workload, and the static drop with the
+test's activity is at most 0.12% of the supply at bumps every 150 um,
+against 0.27% with the workload's. The idle power is 7.7% of full load at
+the slow corner.
 
 The test reaches each macro through its test port, which bypasses the
 functional address, data, mask and write pins, and it does not exercise
@@ -459,16 +460,16 @@ cover those with functional or scan patterns, as before this release.
 
 The level has a clock tree of its own, so the mean arrival at the port
 registers moves from release 1.3's, and the chip balances to the figures
-below (sign-off of run S17), not to release 1.3's.
+below (sign-off of run S18), not to release 1.3's.
 
 ==============  ============  ============  ============
 Clock           Slow (ns)     Typical (ns)  Fast (ns)
 ==============  ============  ============  ============
-``clk``         2.386         1.534         1.065
-``cfg_clk``     0.465         0.301         0.209
+``clk``         2.266         1.447         0.996
+``cfg_clk``     0.358         0.230         0.158
 ==============  ============  ============  ============
 
-The port registers of ``clk`` lie within 0.367 ns of the mean arrival at
-the slow corner, and the latest leaf register is at 2.481 ns. The models
+The port registers of ``clk`` lie within 0.399 ns of the mean arrival at
+the slow corner, and the latest leaf register is at 2.381 ns. The models
 time the inputs of a gate one by one, as release 1.3's do, and all 1,536
 of their figures are within 10 ps of the level's own sign-off.

@@ -1587,12 +1587,13 @@ at the channels' west mouths, and the decoded test data runs from there
 along the channel to the pins. Its worst path had +0.435 ns of setup in run
 L1.
 
-The layout (run L1) placed at 57.6% of the frozen core and finished at
-59.1%, and met every limit of the grade. The memory test draws 15.1 mW in
-the standard cells and 49.9 mW in the six SRAMs at the typical corner,
-against 60.9 and 45.0 mW in the workload, and the static drop with its
-activity is at most 0.17% at bumps every 150 um, against 0.18% with the
-workload's (run S17).
+The layout with both mends of section 14.9 (run L2) placed at 57.6% of
+the frozen core and finished at 59.2%, and met every limit of the grade,
+with +0.138 ns of setup at the slow corner and +0.084 ns of hold at the
+fast one (run S18). The memory test draws 13.7 mW in the standard cells
+and 49.9 mW in the six SRAMs at the typical corner, against 106.1 mW in
+the workload, and the static drop with its activity is at most 0.12% at
+bumps every 150 um, against 0.27% with the workload's.
 
 14.9 Strips that take no rows and the core reset at the register port
 ----------------------------------------------------------------------

@@ -79,6 +79,9 @@ T2f    --       5      global rt   +0.230     0         −0.015    346 edges   
 T2g    --       5      global rt   +0.175     0         −0.058    207 edges    --   --          t2_mbist_trial.rst
 L1     40c07e4  5      routed      +0.353     0         +0.058    63 edges     --   --          l1_mbist_layout.rst
 I1     51d190b  5      idle power  --         --        --        --           --   --          i1_idle_slow.rst
+U2     7270864  5      bench       --         --        --        --           --   --          l2_mend_layout.rst
+L2     7270864  5      routed      +0.054     0         +0.075    41 edges     0    --          l2_mend_layout.rst
+S18    7270864  5      sign-off    +0.138     0         +0.084    --           0    664,720     l2_mend_layout.rst
 S17    e0ecc70  5      sign-off    +0.418     0         +0.065    63 edges     0    663,152     l1_mbist_layout.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 

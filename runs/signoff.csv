@@ -48,19 +48,19 @@ gbr_165_mbist,bench_mbist_idle_start_ns,1243
 gbr_165_mbist,bench_mbist_start_ns,6272
 gbr_165_mbist,bench_skid_beats,2
 gbr_165_mbist,bench_throughput_pct,99
-gbr_165_mbist,cell_area_um2,663152
+gbr_165_mbist,cell_area_um2,664724
 gbr_165_mbist,core_area_um2,1.99239e+06
 gbr_165_mbist,die_area_um2,2.05359e+06
-gbr_165_mbist,excepted_endpoints,2735
+gbr_165_mbist,excepted_endpoints,2673
 gbr_165_mbist,exceptions,12
-gbr_165_mbist,hold_slack_ns,0.065022
+gbr_165_mbist,hold_slack_ns,0.083676
 gbr_165_mbist,max_delays_ns,6.06
 gbr_165_mbist,period_ns,6.06
-gbr_165_mbist,power_mw,106.682
-gbr_165_mbist,setup_slack_ns,0.417769
-gbr_165_mbist,synth_cells,36051
-gbr_165_mbist,timed_endpoints,20910
-gbr_165_mbist,wire_length_um,2.81291e+06
+gbr_165_mbist,power_mw,106.112
+gbr_165_mbist,setup_slack_ns,0.138075
+gbr_165_mbist,synth_cells,36313
+gbr_165_mbist,timed_endpoints,20916
+gbr_165_mbist,wire_length_um,2.86844e+06
 gbr_165_metal,bench_full_end_ns,54728
 gbr_165_metal,bench_full_start_ns,19513
 gbr_165_metal,bench_idle_end_ns,68281

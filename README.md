@@ -25,15 +25,22 @@ Release 1.5 is in work and not released. It adds a memory built-in self-test
 of the six SRAMs (March C- with seven data backgrounds, through each
 macro's test port, started and read through the register port at 0x10 to
 0x12, `ID` version 0x04) as level `gbr_165_mbist`, laid out afresh in the
-frozen outline with release 1.3's pins. The level's layout passed its whole
-sign-off (run S17, SIGNOFF PASS with 31 checks, setup +0.418 ns, hold
-+0.065 ns) and every own check, and a test takes 17,926 `clk` cycles. Its LEF
-and timing models are committed in views/gbr_165_mbist/ and pass the view
-timing check, while its manifest, its integration notes and the clean and
-release runs of all six levels are not yet made (runs/l1_mbist_layout.rst,
-specification section 14).
+frozen outline with release 1.3's pins. It also mends two faults of the
+function that releases 1.0 to 1.4 carry: a strip whose footprints read no
+source row took the next strip's rows, so that the next strip hung, and a
+core reset next to a `cfg_clk` edge at which the register port answers an
+access could split the port's state, so that an access was repeated or a
+later write lost (doc/integration.rst, section 10; specification section
+14.9). The level with both mends was laid out again (run L2, commit
+7270864) and passed its whole sign-off (run S18, SIGNOFF PASS with 32
+checks, setup +0.138 ns, hold +0.084 ns, all five planted faults caught)
+and every own check, the idle power at 7.7% of full load at the slow
+corner among them. A test takes 17,926 `clk` cycles. Its LEF and timing
+models are committed in views/gbr_165_mbist/ and pass the view timing
+check, while its manifest and the clean and release runs of all six levels
+are not yet made (runs/l2_mend_layout.rst, specification section 14).
 doc/images/gbr_165_mbist.png shows its layout with the sequencer and the
-three collars highlighted (run S17's layout, `make mbist-picture`).
+three collars highlighted (run L2's layout, `make mbist-picture`).
 
 ![Release 1.3 with its spare islands](doc/images/gbr_165_spare.png)
 
@@ -201,7 +208,20 @@ for its access edge and catches a planted fault that moves DONE and
 `CLAMPED` together; the review findings H1 to H5, h1, h2 and k1 to k3
 (doc/design_review.rst).
 
-Open and known weaknesses: the 21 listed surviving mutants above, and
+Open and known weaknesses: releases 1.0 to 1.4 carry the two faults that
+release 1.5 mends (a strip that reads no source row takes the next strip's
+rows; a core reset next to the register port's answer can split the port's
+state), which their drivers must avoid as doc/integration.rst, section 10,
+says; the structural check of release 1.5's register port allows every
+state, reachable or not, and takes each asynchronously cleared signal
+alone, and no netlist simulation places a reset at each `cfg_clk` edge;
+two of the new bench phases (`EAB1`, `EBL1`) pass on the frozen RTL too
+and guard only the new comparison; in the simulator's four-state runs the
+port's assertion `a_ack_in_handshake` reports a failure at 13.3 ns of every
+run, before the first reset, while the port's state is still unknown (the
+sign-off bench, two-state, does not see it, and the runs pass); the level's
+workload drop on VDD rose from 0.18% (L1) to 0.27% at bumps, cause not
+followed; the 21 listed surviving mutants above, and
 survivor 13 at variant B, where the own proof is undecided; the own
 proofs of variant B were run by hand on the final draw (run W3) and are
 not in the list that `make mutant-proofs` repeats; the bench's sink
@@ -264,8 +284,10 @@ supply), the equivalence proof of the placed netlist, the early sign-off of
 each layout level on a placed DEF (release 1.1 on its patched RTL taken
 through the same flow, the grade and the base on their own placements),
 the floorplan check of the release, of the grade and of the base, whose
-pins it compares with release 1.1's, and the spare check on the base's
-placement. `.ci/run` installs what it needs and calls it.
+pins it compares with release 1.1's, the spare check on the base's
+placement, and for the memory test level its bench, early sign-off,
+floorplan check and the structural check of its register port's reset
+decisions. `.ci/run` installs what it needs and calls it.
 
 | Command | Result |
 |---|---|
@@ -293,6 +315,7 @@ placement. `.ci/run` installs what it needs and calls it.
 | `make metal-own-checks`, `metal-spare-check`, `metal-picture` | the own checks and the spare check on the change's layout, and its picture |
 | `make mbist-source`, `mbist-bench`, `mbist-synth`, `mbist-place`, `mbist-eco` | the memory test level's copy (eco/mbist/) in build/gbr_165_mbist/source, its bench, and its layout stage by stage to GDS |
 | `make mbist-early`, `mbist-check-floorplan`, `mbist-own-checks`, `mbist-spare-check`, `mbist-picture` | its early sign-off, floorplan check, own checks (the test's power and drop included), spare check and picture |
+| `make mbist-reset-decisions` | proves that no signal cleared by one reset decides two flops of the other domain at once in the level's RTL |
 | `make own-checks` | the project's own checks |
 | `make mutant-proofs` | the own proof of each surviving mutant listed in tests/mutant_proofs.txt, on the draw that left it |
 | `make picture` | PNGs of the placed and the routed layout |
