@@ -82,6 +82,7 @@ I1     51d190b  5      idle power  --         --        --        --           -
 U2     7270864  5      bench       --         --        --        --           --   --          l2_mend_layout.rst
 L2     7270864  5      routed      +0.054     0         +0.075    41 edges     0    --          l2_mend_layout.rst
 S18    7270864  5      sign-off    +0.138     0         +0.084    --           0    664,720     l2_mend_layout.rst
+S19    627682d  5      sign-off    +0.138     0         +0.084    --           0    664,720     s19_clean_signoff.rst
 S17    e0ecc70  5      sign-off    +0.418     0         +0.065    63 edges     0    663,152     l1_mbist_layout.rst
 =====  =======  =====  ==========  =========  ========  ========  ===========  ===  ==========  ==========================
 

@@ -37,8 +37,12 @@ checks, setup +0.138 ns, hold +0.084 ns, all five planted faults caught)
 and every own check, the idle power at 7.7% of full load at the slow
 corner among them. A test takes 17,926 `clk` cycles. Its LEF and timing
 models are committed in views/gbr_165_mbist/ and pass the view timing
-check, while its manifest and the clean and release runs of all six levels
-are not yet made (runs/l2_mend_layout.rst, specification section 14).
+check. Run S19, a clean `make signoff` of a fresh checkout of 627682d (197
+minutes, 26 GB), gave SIGNOFF PASS at all six levels (32, 33, 33, 31, 33
+and 33 checks) with every own check passing, and rebuilt releases 1.0 to
+1.4 as released; the release runs of all six levels are not yet made
+(runs/l2_mend_layout.rst, runs/s19_clean_signoff.rst, specification
+section 14).
 doc/images/gbr_165_mbist.png shows its layout with the sequencer and the
 three collars highlighted (run L2's layout, `make mbist-picture`).
 
