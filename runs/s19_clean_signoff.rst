@@ -40,8 +40,8 @@ Rebuilt files (sha256, first 8 digits) against the releases:
 ========================  ==========  ==========  ================================================
 Level                     Final DEF   GDS         Result
 ========================  ==========  ==========  ================================================
-``gbr``                   f072767e    890f8d0c    DEF equal to its manifest (route A of run D2)
-``gbr_dose_max``          3f74aa5b    330d869b    DEF equal to its manifest (route A)
+``gbr``                   f072767e    890f8d0c    DEF and GDS equal to its manifest (route A of D2)
+``gbr_dose_max``          3f74aa5b    330d869b    DEF and GDS equal to its manifest (route A)
 ``gbr_165``               1091bab7    417492bd    equal to release 1.2's manifest
 ``gbr_165_spare``         2fb1082a    --          equal to the base of release 1.3
 ``gbr_165_metal``         a6815ae8    2710e29b    equal to release 1.3's manifest (LEF e3bb83b9)
